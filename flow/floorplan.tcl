@@ -73,7 +73,9 @@ set center_width [expr {$core_width - ($row_width - $center_width)}]
 puts [format "Core %.2f x %.2f um (%.2f:1), SRAM row %.2f um with a center column of %.2f um for %.0f um2 of window and crossbar" \
   $core_width $core_height [expr {$core_width / $core_height}] $row_width $center_width $center_cell_area]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
+# An MY copy on the chip's grid keeps its M5 pins on track only if the die is an odd number of half
+# M5 pitches wide, so the east margin gives up 24 nm
+set die_width [expr {(floor(($core_width + 2 * $core_margin) / 0.048 - 0.5) + 0.5) * 0.048}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -40,9 +40,10 @@ set row_halo 1.08
 # which leaves them under half of the column at placement
 set center_density 0.42
 
-# Pin layers
+# Pin layers. North and south pins stay on M5 alone, since no mirrored placement puts both M5 and M7
+# pins on their tracks (offsets of 12 and 16 nm on pitches of 48 and 64 nm).
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+set pin_layers_vertical {M5}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
