@@ -22,7 +22,7 @@ groute: $(BUILD_DIR)/groute_m6.txt
 
 # Each stage reruns when the content of its inputs changes, not their dates
 INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
-INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl
+INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
 INPUTS_place = $(BUILD_DIR)/floorplan.def $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 INPUTS_groute = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl
 
@@ -243,6 +243,21 @@ check-floorplan-bad: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
 	    > $(BUILD_DIR)/check_floorplan_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-floorplan: $$damage caught"; grep MISS $(BUILD_DIR)/check_floorplan_$$damage.txt | head -2; \
+	done
+
+# Spare cell clusters against their plan, on the latest of the placed and final layouts, and the same
+# check on damaged copies, each of which it must fail
+SPARES_DEF ?= $(or $(wildcard $(BUILD_DIR)/eco.def),$(BUILD_DIR)/place.def)
+SPARE_DAMAGES := no-spares drop-cluster drop-kind move-cluster unfix untie
+.PHONY: check-spares check-spares-bad
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF)
+
+check-spares-bad:
+	@for damage in $(SPARE_DAMAGES); do \
+	  status=0; python3 scripts/check_spares.py $(SPARES_DEF) --damage $$damage > $(BUILD_DIR)/check_spares_$$damage.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-spares: $$damage not caught (exit $$status)"; exit 1; fi; \
+	  echo "check-spares: $$damage caught"; grep MISS $(BUILD_DIR)/check_spares_$$damage.txt | head -2; \
 	done
 
 # Layout, placement density and congestion pictures. The viewer leaves with status 0 even after an

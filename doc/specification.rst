@@ -307,9 +307,9 @@ layout at SS and FF are in the run records.
 Scan
 ----
 
-Every flip-flop except the reset synchronizer stages is a scan flop. There are
-16 chains, 15 on ``clk`` and one on ``pclk``, stitched by location after global
-placement and balanced within each clock. ``scan_mode`` bypasses the reset
+Every flip-flop except the reset synchronizer stages is a scan flop, the 74
+spare flops included. There are 16 chains, 15 on ``clk`` and one on ``pclk``,
+stitched by location after global placement and balanced within each clock. ``scan_mode`` bypasses the reset
 synchronizers so that the tester controls both resets. No chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL, with ``scan_out``
 tied low until the chains are stitched.
@@ -376,6 +376,80 @@ north, ``pix_`` east, ``apb_``, ``sts_`` and ``scan_`` south), centered on the
 units that they serve. ``clk`` and ``rst_n`` enter at the middle of the north
 edge.
 
+Orientations and pin layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip places the block in R0 or MY, with the lower-left corner of each copy
+on a 0.192 um grid in x and y, the least common multiple of the M4 to M7
+pitches. West and east pins use M4 and M6, whose tracks a mirror about the
+vertical axis leaves in place. North and south pins use M5 only. The kit offsets
+the M5 tracks by 12 nm on a 48 nm pitch and the M7 tracks by 16 nm on a 64 nm
+pitch, so no mirrored position puts pins of both layers on their tracks.
+
+A mirrored M5 pin at x lands at W - x, so it stays on a track only if the
+outline's width W is an odd multiple of 24 nm. The core keeps its width of a
+whole number of 8-site steps, and the east margin is 2.136 um, 24 nm narrower
+than the others. MX and R180 are not allowed, because the west and east pins
+use two layers whose tracks cannot both map onto tracks under a mirror about
+the horizontal axis. The abstract states ``SYMMETRY Y``.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic fix change metal and vias only. The block holds
+37 clusters of 15 cells, 555 cells or about 1% of the placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+   * - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1
+   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``AO22x1``
+     - 1 each
+   * - ``SDFHx1`` scan flop
+     - 2
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+The kit has no two-input mux, so ``AO22x1`` with one of the inverters serves
+as one. Every spare cell is LVT, the threshold of the block's flops, so that a
+fix on a path near the clock period is not slowed by the spare itself.
+
+Ten clusters stand in one row across the north band, twenty in two rows across
+the south band with the lane units and the window anchor, six in the center
+column, two across and three high, and one under the table SRAM beside the
+output packer. Each cluster takes two adjacent rows, the tie cells and flops on
+one and the gates on the other, within 10 um. Every cell of every unit must lie
+within 40 um (Manhattan) of a cluster's center. The 5.4 um channels beside the
+SRAMs hold their hold buffers and no cluster, so a unit's cells there may lie
+up to 70 um away. The cells
+are placed and fixed in the floorplan stage, before global placement, and named
+``spare_NN_KIND_I`` (``spare_07_nand2x1_0``), so that a fix can find them by
+name. ``views/dsc_spares.txt`` lists every cluster and cell with its place.
+
+Every input of a spare gate and the D input of each spare flop is tied low by
+the cluster's own ``TIELO``. The ``TIEHI`` stays free for a fix that needs a
+constant one. Gate outputs stay open. The tie nets and the spare gates carry
+``dont_touch``, so that no repair buffers or resizes them.
+
+The spare flops are clocked by ``clk`` ahead of every clock gate, with
+``scan_en`` on their scan enable, so that a fix can use one without touching
+the clock tree. They join the scan chains at stitching like every other scan
+flop, so that a fix that uses one stays testable and the shift simulation
+exercises them. The 74 flops cost about two leaf buffers of the clock tree,
+and they are clocked in idle too; the idle power in the run records includes
+them.
+
+A spare flop starts at any value and holds 0 from the first clock edge. Its
+output feeds only the next flop's scan input, so in functional mode (``scan_en``
+at 0) no output or register of the design depends on it. Equivalence and the
+sign-off logic checks compare registers by name against the RTL, which has no
+spare flops, and take them as extra registers outside every compared cone.
+
 Power grid
 ~~~~~~~~~~
 
@@ -422,8 +496,10 @@ Size
      - 3,500
    * - Hold buffers, clock tree, clock gates and scan, added in layout
      - 7,500
+   * - Spare cells, added in the floorplan
+     - 555
    * - Total
-     - 50,000
+     - 50,555
 
 About 1,200 SRAM inputs need two to five hold buffers each at FF, and scan
 adds about 1,000 more cells. The kit's HB delay cells are freed for hold

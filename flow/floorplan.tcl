@@ -150,6 +150,7 @@ set_io_pin_constraint -pin_names [ports_named scan_*] -region [edge_span bottom 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 source flow/scan_swap.tcl
+source flow/spares.tcl
 
 # Stop on an open supply pin or a gap in the constraints
 check_supply_pins

@@ -45,6 +45,13 @@ set center_density 0.42
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
+# Spare cells: 37 clusters of 15, in LVT like the flops, about 1% of the placed cells. The kit has no
+# two-input mux, so the AO22 serves with one of the inverters.
+set spare_columns 10
+set spare_cells {INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+  XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -39,6 +39,7 @@ step equivalence make BUILD_DIR="$build_dir" equivalence
 step equivalence-bad make BUILD_DIR="$build_dir" equivalence-bad
 step early make BUILD_DIR="$build_dir" EARLY_OUT="$ci_dir/signoff-early" early
 step floorplan-checks make BUILD_DIR="$build_dir" check-floorplan check-floorplan-bad
+step spare-cells make BUILD_DIR="$build_dir" check-spares check-spares-bad
 
 echo "ci: all steps passed in $((SECONDS - run_start)) s"
 echo "$passed passed, 0 failed"
