@@ -21,27 +21,48 @@ foreach inst [instances_of $tile_sram] {
   set row_bottom [expr {[$box yMin] - $halo}]
   set row_top [expr {[$box yMax] + $halo}]
 }
-set center [odb::dbRegion_create $block center_column]
-$center setRegionType EXCLUSIVE
-odb::dbBox_create $center $west_edge $row_bottom $east_edge $row_top
-set center_group [odb::dbGroup_create $center center_column]
-foreach inst [$block getInsts] {
-  if {[string match u_window.* [$inst getName]] || [string match u_crossbar.* [$inst getName]]} {
-    $center_group addInst $inst
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
   }
+  puts "Fence $name: [llength [$group getInsts]] cells"
+  return $group
 }
-puts "Center column: [llength [$center_group getInsts]] cells of the window and crossbar fenced"
+set fences [list [fence center_column [list $west_edge $row_bottom $east_edge $row_top] {u_window.* u_crossbar.*}]]
+
+# Fence the APB bridge and its reset synchronizer beside the APB clock and reset pins too. Left free,
+# the placer once drew them with the registers into the north band, and the scan-mode path from
+# presetn through the reset bypass to apb_pready crossed the die twice, 414 ps longer.
+set apb_pin [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set apb_x [expr {([$apb_pin xMin] + [$apb_pin xMax]) / 2}]
+set apb_width [expr {round(12 * [$block getDbUnitsPerMicron])}]
+set apb_height [expr {round(30 * 0.27 * [$block getDbUnitsPerMicron])}]
+lappend fences [fence apb_bridge [list [expr {$apb_x - $apb_width}] [[$block getCoreArea] yMin] \
+  [expr {$apb_x + $apb_width}] [expr {[[$block getCoreArea] yMin] + $apb_height}]] {u_apb_bridge.* u_apb_reset_sync.*}]
 
 # Place for timing with ideal clocks, at a density target that keeps the center column under half full
 global_placement -timing_driven -density $place_density
 
-# Lift the fence once the cells are placed. Buffers that join no group are kept out of a fenced area,
+# Lift the fences once the cells are placed. Buffers that join no group are kept out of a fenced area,
 # and the clock tree then drove the center's registers from outside it, up to 150 ps late.
-foreach inst [$center_group getInsts] {
-  $center_group removeInst $inst
+foreach group $fences {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
-odb::dbGroup_destroy $center_group
-odb::dbRegion_destroy $center
 
 source flow/scan_stitch.tcl
 
