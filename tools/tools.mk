@@ -19,6 +19,10 @@ LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -exit
 # flow 8 ps pessimistic in setup and 3.6 ps optimistic in hold against sign-off.
 EXTRACT = $(OPENROAD) -no_init -exit
 
+# Warnings of the layout tool's own that a clean read of the timing netlist gives: LPN-0068 says that
+# the design is linked from Liberty alone, as a chip's timer reads a netlist view
+NETLIST_READ_EXPECTED = LPN-0068
+
 # Pictures: OpenROAD's viewer, without a display
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui
 
