@@ -149,40 +149,82 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_SPEF_SS ?= $(BUILD_DIR)/eco_SS.spef
 VIEWS_SPEF_FF ?= $(BUILD_DIR)/eco_FF.spef
 VIEW_CORNERS := SS FF
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dsc.gds dsc.lef dsc_func.sdc dsc_shift.sdc dsc_SS.lib dsc_FF.lib dsc.v dsc_SS.spef dsc_FF.spef dsc_scan_chains.txt)
+VIEW_MODES := func shift
+FUNC_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/dsc_%.lib)
+SHIFT_MODELS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/dsc_shift_%.lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/dsc_$(mode)_%.sdc))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,dsc.gds dsc.lef dsc.v dsc_timing.v dsc_SS.spef dsc_FF.spef dsc_scan_chains.txt dsc_spares.txt) \
+  $(FUNC_MODELS) $(SHIFT_MODELS) $(VIEW_SDCS)
+LEF_DAMAGES := drop-pin pin-side supply-m8 shrink-outline drop-symmetry symmetry-xy
 port_driver_lib = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_2*.lib*)
+
+# The kit's Liberty at one corner, the files that the flow's settings name at SS, and the SRAM models,
+# which have one corner only
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_libs = $(subst _SS_,_$(1)_,$(foreach vt,L R SL,$(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)))) \
+  $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+# $(call view_model,MODE,CORNER), $(call check_liberty,MODE,CORNER,SUFFIX), $(call check_netlist,NETLIST,MODE,CORNER,SUFFIX)
+view_model = $(VIEWS_DIR)/dsc_$(if $(filter shift,$(1)),shift_)$(2).lib
 check_lef = python3 scripts/check_lef.py $(VIEWS_DIR)/dsc.lef --def $(BUILD_DIR)/eco.def --netlist $(VIEWS_DIR)/dsc.v
-check_liberty = python3 scripts/check_liberty.py $(VIEWS_DIR)/dsc_$(1).lib --corner $(1) --sdc $(VIEWS_DIR)/dsc_func.sdc \
-  --driver-lib $(call port_driver_lib,$(1)) --work $(VIEWS_DIR)/check_$(1)$(2)
+check_liberty = python3 scripts/check_liberty.py $(call view_model,$(1),$(2)) --mode $(1) --corner $(2) --sdc $(VIEWS_DIR)/dsc_$(1)_$(2).sdc \
+  --driver-lib $(call port_driver_lib,$(2)) --work $(VIEWS_DIR)/check_$(1)_$(2)$(3)
+check_netlist = python3 scripts/check_netlist.py $(1) --corner $(3) --sdc $(VIEWS_DIR)/dsc_$(2)_$(3).sdc --spef $(VIEWS_DIR)/dsc_$(3).spef \
+  --lib $(call kit_libs,$(3)) --timer "$(LAYOUT)" --expected $(NETLIST_READ_EXPECTED) --work $(VIEWS_DIR)/netlist_$(2)_$(3)$(4)
 
 views: $(VIEW_FILES) equivalence-final
 	$(check_lef)
-	$(foreach corner,$(VIEW_CORNERS),$(call check_liberty,$(corner)) && ) true
+	@mkdir -p $(ORIENT_DIR)/views
+	$(call orientation_check,$(VIEWS_DIR)/dsc.lef,$(ORIENT_DIR)/views) | tee $(ORIENT_DIR)/views/report.txt
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_liberty,$(mode),$(corner)) && )) true
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_netlist,$(VIEWS_DIR)/dsc_timing.v,$(mode),$(corner)) && )) true
 
-# Each check on damaged views, which it must fail
+# Each check on damaged views, which it must fail. The netlist check also reads the layout's own
+# netlist, whose taps and fillers have no Liberty model.
 views-bad: $(VIEW_FILES)
-	@for damage in drop-pin pin-side supply-m8 shrink-outline; do \
+	@for damage in $(LEF_DAMAGES); do \
 	  status=0; $(check_lef) --damage $$damage > $(VIEWS_DIR)/check_lef_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "views-bad: LEF $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "views-bad: LEF $$damage caught"; grep MISS $(VIEWS_DIR)/check_lef_$$damage.txt | head -2; \
 	done
-	@$(foreach corner,$(VIEW_CORNERS),for damage in output-arc input-setup; do \
-	  status=0; $(call check_liberty,$(corner),_$$damage) --damage $$damage > $(VIEWS_DIR)/check_$(corner)_$$damage.txt || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "views-bad: $(corner) $$damage not caught (exit $$status)"; exit 1; fi; \
-	  echo "views-bad: $(corner) $$damage caught"; grep -E "^Damage|^MISS" $(VIEWS_DIR)/check_$(corner)_$$damage.txt | head -2; \
-	done && ) true
+	@$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),for damage in output-arc input-setup; do \
+	  status=0; $(call check_liberty,$(mode),$(corner),_$$damage) --damage $$damage > $(VIEWS_DIR)/check_$(mode)_$(corner)_$$damage.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "views-bad: $(mode) $(corner) $$damage not caught (exit $$status)"; exit 1; fi; \
+	  echo "views-bad: $(mode) $(corner) $$damage caught"; grep -E "^Damage|^MISS" $(VIEWS_DIR)/check_$(mode)_$(corner)_$$damage.txt | head -2; \
+	done && )) true
+	@status=0; $(call check_netlist,$(VIEWS_DIR)/dsc.v,func,SS,_fillers) > $(VIEWS_DIR)/netlist_fillers.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "views-bad: netlist with fillers not caught (exit $$status)"; exit 1; fi; \
+	  echo "views-bad: netlist with fillers caught"; grep MISS $(VIEWS_DIR)/netlist_fillers.txt | cut -c1-160
+	@status=0; $(call check_netlist,$(VIEWS_DIR)/dsc_timing.v,func,SS,_drop-net) --damage drop-net > $(VIEWS_DIR)/netlist_drop-net.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "views-bad: netlist drop-net not caught (exit $$status)"; exit 1; fi; \
+	  echo "views-bad: netlist drop-net caught"; grep -E "^Damage|^MISS" $(VIEWS_DIR)/netlist_drop-net.txt | cut -c1-160
+	$(MAKE) --no-print-directory orientation-check-bad
 
-$(VIEWS_DIR)/dsc.lef $(VIEWS_DIR)/dsc_func.sdc $(VIEWS_DIR)/dsc_shift.sdc &: $(BUILD_DIR)/eco.odb $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) \
-    $(CONSTRAINTS) $(FLOW_COMMON) flow/views.tcl
+$(VIEWS_DIR)/dsc.lef $(VIEWS_DIR)/dsc_timing.v &: $(BUILD_DIR)/eco.odb $(FLOW_COMMON) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF_SS=$(VIEWS_SPEF_SS) VIEWS_SPEF_FF=$(VIEWS_SPEF_FF) $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
 
-# One session a corner, since with both loaded the fast model takes the slow clock-to-output
-$(VIEWS_DIR)/dsc_SS.lib: $(VIEWS_SPEF_SS)
-$(VIEWS_DIR)/dsc_FF.lib: $(VIEWS_SPEF_FF)
-$(VIEWS_DIR)/dsc_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
+# Models and constraints, one session for each mode and corner. With both corners loaded the fast
+# model takes the slow clock-to-output, and the constraints take their reference registers from
+# every scene in the session.
+run_view = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF_$(2)) \
+  $(LAYOUT) flow/views_$(3).tcl 2>&1 | tee $(VIEWS_DIR)/$(3)_$(1)_$(2).log
+$(addprefix $(VIEWS_DIR)/,dsc_SS.lib dsc_shift_SS.lib dsc_func_SS.sdc dsc_shift_SS.sdc): $(VIEWS_SPEF_SS)
+$(addprefix $(VIEWS_DIR)/,dsc_FF.lib dsc_shift_FF.lib dsc_func_FF.sdc dsc_shift_FF.sdc): $(VIEWS_SPEF_FF)
+$(FUNC_MODELS): $(VIEWS_DIR)/dsc_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$(VIEWS_SPEF_$*) $(LAYOUT) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
+	$(call run_view,func,$*,timing)
+$(SHIFT_MODELS): $(VIEWS_DIR)/dsc_shift_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_view,shift,$*,timing)
+$(VIEW_SDCS): $(VIEWS_DIR)/dsc_%.sdc: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_view,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),sdc)
+
+# The spare cell clusters of the final layout, listed by the check that holds them to their plan
+$(VIEWS_DIR)/dsc_spares.txt: $(BUILD_DIR)/eco.def scripts/check_spares.py
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/check_spares.py $< --report $@
 
 $(VIEWS_DIR)/dsc.gds: $(BUILD_DIR)/final.gds
 $(VIEWS_DIR)/dsc.v: $(BUILD_DIR)/eco.v
@@ -192,6 +234,31 @@ $(VIEWS_DIR)/dsc_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
 $(VIEWS_DIR)/dsc.gds $(VIEWS_DIR)/dsc.v $(VIEWS_DIR)/dsc_SS.spef $(VIEWS_DIR)/dsc_FF.spef $(VIEWS_DIR)/dsc_scan_chains.txt:
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Orientation check of the abstract: one copy in each orientation that it allows, placed on the
+# chip's grid in an empty floorplan, must have every signal pin on its track and reached cleanly by
+# the router. The release 1.0 abstract, taken from git, must fail it in MY.
+.PHONY: orientation-check orientation-check-bad
+ORIENT_DIR ?= $(BUILD_DIR)/orientation
+RELEASE_1_0 := 1956fe3
+orientation_check = layout_status=0; \
+  ORIENT_LEF=$(1) ORIENT_OUT=$(2) $(LAYOUT) flow/orientation_check.tcl > $(2)/check.log 2>&1 || layout_status=$$?; \
+  python3 scripts/orientation_check.py $(1) --out $(2) --status $$layout_status
+
+orientation-check: $(VIEWS_DIR)/dsc.lef
+	@mkdir -p $(ORIENT_DIR)/views
+	$(call orientation_check,$<,$(ORIENT_DIR)/views) | tee $(ORIENT_DIR)/views/report.txt
+
+orientation-check-bad:
+	@mkdir -p $(ORIENT_DIR)/release-1.0
+	@git show $(RELEASE_1_0):views/dsc.lef > $(ORIENT_DIR)/release-1.0/dsc.lef \
+	  || { echo "orientation-check-bad: FAIL, cannot run: no views/dsc.lef of commit $(RELEASE_1_0)"; exit 2; }
+	@status=0; $(call orientation_check,$(ORIENT_DIR)/release-1.0/dsc.lef,$(ORIENT_DIR)/release-1.0) \
+	  > $(ORIENT_DIR)/release-1.0/report.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISS  MY" $(ORIENT_DIR)/release-1.0/report.txt; then \
+	  cat $(ORIENT_DIR)/release-1.0/report.txt; echo "orientation-check-bad: release 1.0 abstract not caught in MY (exit $$status)"; exit 1; \
+	fi; \
+	echo "orientation-check-bad: release 1.0 abstract caught"; grep "^MISS" $(ORIENT_DIR)/release-1.0/report.txt
 
 # Supply bump sites for the sign-off drop check, from the M9 straps of the floorplan
 bump-sites: $(BUILD_DIR)/floorplan.def scripts/bump_sites.py

@@ -12,7 +12,10 @@ from check_report import CannotRun, Report, read_text, run_check
 # Edges of the interface, as the floorplan check holds the placed design to them
 PIN_SIDES = {**PORT_SIDES, **CLOCK_PINS}
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
-DAMAGES = ("drop-pin", "pin-side", "supply-m8", "shrink-outline")
+
+# Clearance round each pin, in um: the wide-metal spacing of M4, which the router holds to an obstruction
+PIN_CLEARANCE = 0.072
+DAMAGES = ("drop-pin", "pin-side", "supply-m8", "shrink-outline", "drop-symmetry", "symmetry-xy")
 
 
 def tech_layers(text):
@@ -49,13 +52,14 @@ def parse_macro(text, name):
     if not found:
         raise CannotRun(f"the LEF has no MACRO {name}")
     body = found.group(1)
-    macro = {"class": None, "origin": (0.0, 0.0), "size": None, "pins": {}, "obs": {}}
+    macro = {"class": None, "origin": (0.0, 0.0), "size": None, "symmetry": [], "pins": {}, "obs": {}}
     if match := re.search(r"^\s*CLASS\s+(\w+)", body, re.M):
         macro["class"] = match.group(1)
     if match := re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M):
         macro["origin"] = tuple(numbers(match.groups()))
     if match := re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M):
         macro["size"] = tuple(numbers(match.groups()))
+    macro["symmetry"] = [statement.split() for statement in re.findall(r"^\s*SYMMETRY\b([^;]*);", body, re.M)]
 
     # Pins with their layers and rectangles
     for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+(\S+)\s*$", body, re.M | re.S):
@@ -193,6 +197,10 @@ def damage(text, kind, macro_name):
         damaged, count = re.subn(r"^\s*PIN\s+src_valid\s*$.*?^\s*END\s+src_valid\s*$", to_east, text, count=1, flags=re.M | re.S)
     elif kind == "supply-m8":
         damaged, count = re.subn(r"(^\s*PIN\s+VDD\s*$.*?)LAYER M9", r"\1LAYER M8", text, count=1, flags=re.M | re.S)
+    elif kind == "drop-symmetry":
+        damaged, count = re.subn(r"^\s*SYMMETRY\b[^;]*;\n", "", text, count=1, flags=re.M)
+    elif kind == "symmetry-xy":
+        damaged, count = re.subn(r"^(\s*SYMMETRY)\b[^;]*;", r"\1 X Y ;", text, count=1, flags=re.M)
     else:
         damaged, count = re.subn(r"^(\s*SIZE\s+)(\S+)(\s+BY\s+)(\S+)",
                                  lambda match: f"{match.group(1)}{float(match.group(2)) - 1.08:.3f}{match.group(3)}{match.group(4)}",
@@ -225,6 +233,12 @@ def check(args):
     report.check(macro["size"] is not None and abs(macro["size"][0] - width) < 5e-4 and abs(macro["size"][1] - height) < 5e-4,
                  "outline", f"SIZE {macro['size']} um, die {width:.3f} x {height:.3f} um")
     report.check(macro["origin"] == (0.0, 0.0) and die[:2] == (0.0, 0.0), "origin", f"ORIGIN {macro['origin']}, die from {die[:2]}")
+
+    # Orientations that the chip may use
+    wanted = sorted(args.symmetry.split())
+    stated = [" ".join(sorted(words)) for words in macro["symmetry"]]
+    report.check(stated == [" ".join(wanted)], "symmetry",
+                 f"{'; '.join('SYMMETRY ' + words for words in stated) or 'no SYMMETRY'}, expected SYMMETRY {' '.join(wanted)}")
 
     # Every layer known to the technology
     used = {layer for pin in macro["pins"].values() for layer, rect in pin["shapes"]} | set(macro["obs"])
@@ -284,18 +298,19 @@ def check(args):
                      f"USE {pin['use']}, {len(shapes)} straps on {', '.join(pin_layers) or 'no layer'}, "
                      f"{'the same as' if same else 'not the same as'} the layout's {len(layout_shapes)}")
 
-    # Obstructions over the outline on every layer below the supply pins, open only within one pitch of a pin
+    # Obstructions over the outline on every layer below the supply pins, open only within a pitch of a
+    # pin, but at least the wide-metal spacing that the abstract keeps clear
     outline = (0.0, 0.0, width, height)
     blocked = [name for name, (kind, pitch) in layers.items() if kind == "ROUTING" and name in args.blocked_layers.split(",")]
     pin_shapes = [(layer, rect) for pin in macro["pins"].values() for layer, rect in pin["shapes"]]
     open_layers = []
     for layer in blocked:
-        pitch = layers[layer][1]
-        gaps = [(rect[0] - pitch, rect[1] - pitch, rect[2] + pitch, rect[3] + pitch) for shape_layer, rect in pin_shapes if shape_layer == layer]
+        gap = max(layers[layer][1], PIN_CLEARANCE)
+        gaps = [(rect[0] - gap, rect[1] - gap, rect[2] + gap, rect[3] + gap) for shape_layer, rect in pin_shapes if shape_layer == layer]
         if not covered(macro["obs"].get(layer, []) + gaps, outline):
             open_layers.append(layer)
     report.check(len(blocked) == len(args.blocked_layers.split(",")) and not open_layers, "obstructions",
-                 f"{', '.join(blocked)} blocked over the outline but for a pitch round each pin"
+                 f"{', '.join(blocked)} blocked over the outline but for a pitch, at least {PIN_CLEARANCE * 1000:.0f} nm, round each pin"
                  + (f"; open elsewhere: {', '.join(open_layers)}" if open_layers else ""))
     bare = [f"{name} on {layer}" for name, box in sorted(sram_boxes.items()) for layer in blocked if not covered(macro["obs"].get(layer, []), box)]
     report.check(bool(sram_boxes) and not bare, "SRAMs covered", f"{len(sram_boxes)} SRAMs under the obstructions of every blocked layer"
@@ -321,6 +336,7 @@ def main():
     parser.add_argument("--top", default="dsc")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the pin and supply layers")
     parser.add_argument("--blocked-layers", default="M1,M2,M3,M4,M5,M6,M7,M8")
+    parser.add_argument("--symmetry", default="Y", help="the one SYMMETRY the abstract must state; Y allows R0 and MY")
     parser.add_argument("--damage", choices=DAMAGES, help="damage the abstract first; the check must then miss")
     args = parser.parse_args()
     return run_check(check, args)

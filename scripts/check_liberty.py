@@ -11,7 +11,10 @@ import tomllib
 
 from check_report import CannotRun, read_text, run_check
 
-DAMAGES = {"output-arc": "pix_valid", "input-setup": "src_valid"}
+# Port whose arcs each damage slows, by mode: a data port in the functional mode, a chain in scan shift
+DAMAGES = {"func": {"output-arc": "pix_valid", "input-setup": "src_valid"},
+           "shift": {"output-arc": "scan_out[0]", "input-setup": "scan_in[0]"}}
+DAMAGE_KINDS = ("output-arc", "input-setup")
 ARRIVAL_LINE = re.compile(r"mean clock arrival at the registers after the clock pin:(.*)", re.I)
 
 
@@ -115,7 +118,7 @@ def integration_constraints(text, cell, arrivals):
             dropped.append(line)
         else:
             kept.append(line)
-    return "\n".join(kept) + "\n", dropped, delays, constants
+    return "\n".join(kept) + "\n", dropped, delays, constants, set(clock_ports.values())
 
 
 def timer_script(cell, model, work, libraries):
@@ -129,7 +132,7 @@ def timer_script(cell, model, work, libraries):
         "  set name [get_full_name $port]",
         "  if {[get_property $port direction] eq \"input\"} { set where -from } else { set where -to }",
         "  foreach side {max min} {",
-        "    set paths [find_timing_paths $where $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]",
+        "    set paths [find_timing_paths $where $port -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]",
         "    if {[llength $paths] == 0} { puts \"slack $name $side none\"; continue }",
         "    set path [lindex $paths 0]",
         "    puts \"slack $name $side [get_property $path slack] [get_full_name [get_property $path endpoint]]\"",
@@ -169,10 +172,9 @@ def time_model(args, text, label, port_count):
     return slacks
 
 
-def damage(text, kind, extra):
+def damage(text, kind, pin, extra):
     """The model with one port's clock-to-output delays or setup checks made slower by extra ps."""
-    pin = DAMAGES[kind]
-    start = re.search(rf'pin\s*\(\s*"{pin}"\s*\)\s*\{{', text)
+    start = re.search(rf'pin\s*\(\s*"{re.escape(pin)}"\s*\)\s*\{{', text)
     if not start:
         raise CannotRun(f"the damage {kind} finds no pin {pin}")
     end = re.compile(r'^\s*(pin|bus)\s*\(', re.M).search(text, start.end())
@@ -220,10 +222,14 @@ def check(args):
     unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry.get("names", [])}
 
     # Integration constraints for a top with the model
-    sdc, dropped, delays, constants = integration_constraints(read_text(args.sdc), args.cell, arrivals)
+    sdc, dropped, delays, constants, clocks = integration_constraints(read_text(args.sdc), args.cell, arrivals)
     print(f"Read {args.sdc}: {len(delays)} port delays, {len(dropped)} lines left out that name cells inside the block")
     for line in dropped:
         print(f"  left out: {line.strip()[:100]}")
+
+    # A budget that names every port, as in scan shift, leaves out the clock pins
+    for name in clocks:
+        windows.pop(name, None)
     with open(os.path.join(args.work, "integration.sdc"), "w") as target:
         target.write(sdc)
     with open(os.path.join(args.work, "top.v"), "w") as target:
@@ -242,7 +248,8 @@ def check(args):
     # Time the top. A damaged arc is made slower than its budget by twice the tolerance.
     slacks = time_model(args, text, "clean", len(bits))
     if args.damage:
-        text = damage(text, args.damage, slacks[(DAMAGES[args.damage], "max")] + 2 * args.tolerance)
+        pin = DAMAGES[args.mode][args.damage]
+        text = damage(text, args.damage, pin, slacks[(pin, "max")] + 2 * args.tolerance)
         slacks = time_model(args, text, "damaged", len(bits))
 
     # Each budget within the tolerance
@@ -286,14 +293,14 @@ def main():
     parser.add_argument("--driver-lib", action="append", required=True, help="Liberty of the port driver at the corner")
     parser.add_argument("--work", required=True, help="folder for the top, its constraints and the timer's log")
     parser.add_argument("--cell", default="dsc")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--mode", default="func", choices=sorted(DAMAGES))
     parser.add_argument("--limits", default="signoff/dsc.limits.toml")
     parser.add_argument("--config", default="signoff/dsc.toml")
     # The model and flat timing of the same layout, both counted from the mean arrival, were seen to
     # differ by up to 3.3 ps at a port, from the model's slew tables and its ideal clock edge
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps that a port may miss its budget by")
     parser.add_argument("--timer", default="sta")
-    parser.add_argument("--damage", choices=sorted(DAMAGES), help="damage the model first; the check must then miss")
+    parser.add_argument("--damage", choices=DAMAGE_KINDS, help="damage the model first; the check must then miss")
     args = parser.parse_args()
     return run_check(check, args)
 

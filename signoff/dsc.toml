@@ -94,15 +94,43 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "every transfer is 32 bits wide, so the byte offset is ignored; the bridge starts a transfer in its setup phase and answers only after the core's acknowledge, several cycles later, always in the access phase"
 
-# Views for chip integration, made again by make views from the final layout
+# Views for chip integration, made again by make views from the final layout, one entry a file
 [[rebuilt]]
 committed = "views/dsc.lef"
 built = "build/dsc/views/dsc.lef"
 
 [[rebuilt]]
-committed = "views/dsc_*.lib"
-built = "build/dsc/views/dsc_*.lib"
+committed = "views/dsc_SS.lib"
+built = "build/dsc/views/dsc_SS.lib"
 
 [[rebuilt]]
-committed = "views/dsc_*.sdc"
-built = "build/dsc/views/dsc_*.sdc"
+committed = "views/dsc_FF.lib"
+built = "build/dsc/views/dsc_FF.lib"
+
+[[rebuilt]]
+committed = "views/dsc_shift_SS.lib"
+built = "build/dsc/views/dsc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/dsc_shift_FF.lib"
+built = "build/dsc/views/dsc_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/dsc_func_SS.sdc"
+built = "build/dsc/views/dsc_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/dsc_func_FF.sdc"
+built = "build/dsc/views/dsc_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/dsc_shift_SS.sdc"
+built = "build/dsc/views/dsc_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/dsc_shift_FF.sdc"
+built = "build/dsc/views/dsc_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "views/dsc_spares.txt"
+built = "build/dsc/views/dsc_spares.txt"
