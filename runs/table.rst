@@ -192,3 +192,33 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,585
      - ``release-1.0.rst``
+   * - trial-1.1a
+     - 1d949f2
+     - global route, stopped on overflow
+     - +22.3
+     - 0
+     - +0.7
+     - 1
+     - -
+     - 7,993
+     - ``layout-1.1.rst``
+   * - trial-1.1b
+     - 1d949f2 with 25% of M2 reserved
+     - ECO stage
+     - +21.9
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 7,997
+     - ``layout-1.1.rst``
+   * - trial-1.1c
+     - 60ea774
+     - ECO stage, views
+     - +43.3
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 8,021
+     - ``layout-1.1.rst``
