@@ -440,9 +440,14 @@ The spare flops are clocked by ``clk`` ahead of every clock gate, with
 ``scan_en`` on their scan enable, so that a fix can use one without touching
 the clock tree. They join the scan chains at stitching like every other scan
 flop, so that a fix that uses one stays testable and the shift simulation
-exercises them. The 74 flops cost about two leaf buffers of the clock tree,
-and they are clocked in idle too; the idle power in the run records includes
-them.
+exercises them. The price is clock power in idle. Every other register sits
+behind a clock gate, so the ungated branch of the tree reaches the spare flops
+with leaves of their own: 20 leaf buffers drive spare flops alone and 11 more
+drive them with other sinks. The spare flops and those 20 leaves draw about
+0.17 mW at SS with the clock running, about 8% of the block's idle power
+(``runs/layout-1.1.rst``). Tying their clocks instead would save that, but
+would take them out of the chains and leave every fix that uses one to wire
+it to a leaf of the tree.
 
 A spare flop starts at any value and holds 0 from the first clock edge. Its
 output feeds only the next flop's scan input, so in functional mode (``scan_en``
