@@ -33,31 +33,57 @@ Outline and placement
      - signals on M1 to M7, supply straps up to M9
      - specification
    * - Orientations
-     - R0 and MY
+     - R0 and MY, lower-left corner on a 0.192 um grid
      - see below
 
-Place every copy in R0 or MY. In both, every SRAM inside stays in R0 or MY,
-the orientations in which the SRAMs were laid out and signed off, with the
-west group in MY and the east group in R0 facing the center column. In an MY
-copy the source stream enters on the east edge and the pixels leave on the
-west edge.
+Place every copy in R0 or MY, with the lower-left corner of its outline on a
+multiple of 0.192 um in x and y. That grid is the least common multiple of the
+M4 to M7 pitches (0.048 and 0.064 um), so every copy on it sees the same
+tracks. The abstract states ``SYMMETRY Y``. Use ``place_macro`` with
+``-exact`` at a grid position. Without ``-exact`` the layout tool's snapping
+moved copies of the release abstract off the 0.192 um grid (to x = 9.744 um
+for a request of 9.7 um in R0).
 
-The block's signal pins lie on the kit's routing tracks. Place an R0 copy with
-the layout tool's ``place_macro`` and without ``-exact``, which snaps its
-lower-left corner to a multiple of 0.192 um in x and y and keeps every pin on
-its track.
+The west and east pins lie on M4 (y = 0.012 + 0.048k um) and M6
+(y = 0.016 + 0.064k um), which a mirror about the vertical axis leaves in
+place. The north and south pins lie on M5 alone (x = 0.012 + 0.048k um). A
+mirrored pin at x lands at W - x, so the outline is 250.968 um wide, an odd
+multiple of 0.024 um, and every mirrored M5 pin lands on a track too. In MY
+the source stream enters on the east edge and the pixels leave on the west
+edge.
 
-An MY copy cannot have all of its north and south pins on tracks. Mirrored,
-its M5 pins need the lower-left corner at x = 0.024 um modulo 0.048 um and its
-M7 pins at x = 0.048 um modulo 0.064 um. No position meets both, because the
-kit offsets the M5 and M7 tracks by 12 and 16 nm, so ``place_macro`` refuses
-to snap an MY copy. Placed with ``-exact`` at x = 0.120 um modulo 0.192 um
-and y on a multiple of 0.192 um, an MY copy has its 104 M5 pins on track and
-its 83 M7 pins 8 nm off. These figures come from a trial placement of one R0
-and one MY copy of the release abstract in an empty floorplan with the kit's
-tracks. Routing to the off-track pins was not tried. Use R0 wherever the
-floorplan allows, and check pin access on every MY copy before you route the
-chip.
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Allowed
+     - Reason
+   * - R0, MY
+     - yes
+     - every signal pin on its track and reached by the router, in the
+       orientation check below
+   * - MX, R180
+     - no
+     - a pin at height y lands at H - y; the M4 pins would need the copy's
+       top edge at 0.024 um and the M6 pins at 0.032 um modulo their pitches,
+       which no position meets, so in the orientation check's trial of these
+       orientations the M4 pins stood 24 nm and the M6 pins 16 nm off track
+
+The SRAMs inside stand in R0 and MY, the orientations in which they were laid
+out and signed off, and an MY copy keeps them in those two. The SRAMs' own
+abstracts allow X, Y and R90, but all their pins are on M4 at one edge, so a
+quarter turn would run them across the M4 tracks.
+
+``make views`` runs the orientation check on the abstract that it writes
+(``flow/orientation_check.tcl``, ``scripts/orientation_check.py``). It places
+one copy in each orientation that the abstract allows on the 0.192 um grid in
+an empty floorplan with the kit's tracks, holds the center line of every
+signal pin on a track of its layer, and has the router reach every pin with a
+short stub on its own layer, with no access failure and no violation. It
+fails on the release 1.0 abstract, whose MY copy has 187 pins off track
+(``make views-bad``). The check reaches each pin from outside the outline
+only, one position for each orientation, and takes the chip's tracks to start
+at its die origin with the kit's offsets.
 
 Keep every M1 to M8 shape of your own out of the outline. The abstract blocks
 M1 to M8 over the whole outline, SRAMs included, and leaves a gap of one
@@ -82,31 +108,31 @@ lower-left corner along the edge.
    * - west
      - ``src_data``, ``src_valid``, ``src_ready``
      - M4, M6
-     - y = 41.09 to 125.02 um
+     - y = 41.10 to 125.00 um
    * - north
      - ``clk``, ``rst_n``
      - M5
-     - x = 124.99 to 125.98 um
+     - x = 125.00 to 125.96 um
    * - north
      - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
-     - M5, M7
-     - x = 134.27 to 138.40 um
+     - M5
+     - x = 132.11 to 138.35 um
    * - east
      - ``pix_data``, ``pix_valid``, ``pix_overflow``
      - M4, M6
-     - y = 41.09 to 68.76 um
+     - y = 41.10 to 66.45 um
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
-     - M5, M7
-     - x = 98.43 to 130.39 um
+     - M5
+     - x = 98.51 to 130.38 um
    * - south
      - ``apb_*``, ``sts_irq``, ``sts_active``
-     - M5, M7
-     - x = 200.06 to 247.99 um
+     - M5
+     - x = 200.08 to 231.76 um
    * - south
      - ``pclk``, ``presetn``
      - M5
-     - x = 223.54 to 224.52 um
+     - x = 223.55 to 224.51 um
 
 Supply
 ------
@@ -115,7 +141,11 @@ The supply pins are the block's M9 straps, 23 for VDD and 23 for VSS in the
 release abstract. Each strap is 1.6 um wide and runs the height of the core,
 from 2.151 um to 164.169 um above the lower edge. The straps of each net repeat
 every 10.8 um, the first VDD strap starts 3.36 um from the west edge, and each
-VSS strap lies 5.4 um east of a VDD strap.
+VSS strap lies 5.4 um east of a VDD strap. In an MY copy the pattern is
+mirrored: the first strap from the west edge is VSS at 3.008 um and the first
+VDD strap starts at 8.408 um. Draw the supply connections over each copy for
+its orientation, because a pattern made for R0 puts VDD on the VSS straps of
+an MY copy.
 
 Feed the straps through bumps over them or from your own grid above M9. The
 block's static drop was judged with its supplies fed at bump sites on the M9
@@ -266,7 +296,9 @@ edge that launches it.
 
 In the Liberty check of the release views, with the budgets at the pins, the
 least setup slack is +117.2 ps on ``cmd_data`` at SS and the least hold slack
-+11.1 ps on ``apb_paddr`` at FF.
++11.1 ps on ``apb_paddr`` at FF. In scan shift, the shift models leave at
+least +459.8 ps of setup, on ``presetn`` and ``sts_active`` at SS, and
++11.1 ps of hold, on ``apb_paddr`` at FF.
 
 The APB side is timed on ``pclk`` at 100 MHz, so your APB logic has 5 ns of
 each 10 ns cycle on both the inputs and the outputs. ``apb_paddr[1:0]`` and
@@ -301,9 +333,9 @@ reset clears the tile SRAMs or the descriptor table.
 Scan
 ----
 
-Every flip-flop except the reset synchronizer stages is a scan flop. The
-chains are stitched by location after placement and balanced within each
-clock.
+Every flip-flop except the reset synchronizer stages is a scan flop, the 74
+spare flops included. The chains are stitched by location after placement and
+balanced within each clock.
 
 .. list-table::
    :header-rows: 1
@@ -311,12 +343,12 @@ clock.
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0, 1, 3 to 6, 8 to 11, 13, 14
+   * - 0, 2 to 4, 6 to 8, 10 to 12, 14
      - ``clk``
-     - 463
-   * - 2, 7, 12
+     - 468
+   * - 1, 5, 9, 13
      - ``clk``
-     - 462
+     - 467
    * - 15
      - ``pclk``
      - 86
@@ -334,6 +366,35 @@ every flop of every chain in order with that inversion. It is written by the
 scan stitching step and copied into the views folder of the build as
 ``dsc_scan_chains.txt``. Take it from the build of the same commit for pattern
 generation.
+
+Spare cells
+-----------
+
+The base layers hold 37 clusters of 15 spare cells each, 555 cells or about
+1% of the placed cells, so that a later logic fix can be made in metal and
+vias alone. Each cluster has two ``INVx2``, a ``BUFx2``, a ``BUFx4``, a
+``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an
+``AO22x1`` (with an inverter, the mux that the kit lacks), an ``XOR2x1``, two
+``SDFHx1`` scan flops, a ``TIEHIx1`` and a ``TIELOx1``, all LVT. Ten clusters
+stand across the north band, twenty across the south band, six in the center
+column and one under the table SRAM, so that every cell of every unit lies
+within 40 um of a cluster, and within 70 um in the narrow channels beside the
+SRAMs.
+
+Every gate input and the D input of each spare flop is tied low by the
+cluster's ``TIELO``. Gate outputs and the ``TIEHI`` output are open. The spare
+flops run on ``clk`` ahead of every clock gate, with ``scan_en`` on their scan
+enable, and sit in the scan chains like every other flop, so the chain table
+lists them. In functional operation they hold 0 and drive nothing but the next
+flop's scan input.
+
+The cells are named ``spare_NN_KIND_I``. ``views/dsc_spares.txt`` lists every
+cluster with its center and every cell with its master, place and orientation
+in an R0 copy. ``make views`` writes it with ``scripts/check_spares.py``, which
+also holds the clusters to their plan (count, kinds, fixed placement, spacing
+and ties). A fix that uses a spare cuts its tie connection and routes the new
+connections in metal. Such a fix leaves every base layer and the block's
+abstract unchanged.
 
 Power
 -----
@@ -395,7 +456,7 @@ The views are written from the release layout by ``make views`` into
 runs each check on damaged views, which it must fail. The abstract, the
 timing models and the constraints are committed in ``views/``. The sign-off
 ``rebuilt`` check holds the committed files equal to a fresh build. The GDS,
-netlist and parasitics are too large to commit, so take them from the build
+netlists and parasitics are too large to commit, so take them from the build
 folder of the same commit.
 
 .. list-table::
@@ -405,66 +466,174 @@ folder of the same commit.
      - Content
      - Check
    * - ``dsc.lef``
-     - Abstract with outline, pins, supply straps and obstructions
+     - Abstract with outline, symmetry, pins, supply straps and obstructions
      - ``scripts/check_lef.py``. Pin count against the netlist's ports, each
        pin's edge, layer and shape against the layout, VDD and VSS on M9 as
-       in the layout, outline against the die, obstructions over the outline
-       and the SRAMs. It must catch a dropped pin, a pin moved to another edge,
-       a supply pin on M8 and a shrunk outline.
+       in the layout, outline against the die, ``SYMMETRY Y`` as the only
+       symmetry, obstructions over the outline and the SRAMs. It must catch a
+       dropped pin, a pin moved to another edge, a supply pin on M8, a shrunk
+       outline, and a symmetry that is dropped or widened to ``X Y``.
    * - ``dsc_SS.lib``, ``dsc_FF.lib``
      - Timing model of one cell ``dsc`` at SS and at FF, functional mode
      - ``scripts/check_liberty.py``. Times each model in a top of its own with
-       ``dsc_func.sdc`` and holds every port's setup and hold to its budget,
-       within a tolerance of 5 ps. It must catch a clock-to-output delay or
-       an input's setup made to miss the budget by twice the tolerance.
-   * - ``dsc_func.sdc``, ``dsc_shift.sdc``
-     - The block's constraints of each mode with every value resolved
-     - ``dsc_func.sdc`` is read by the Liberty check, which also holds every
-       port delay in it to the specification's budget. ``dsc_shift.sdc`` is
-       compared only by the ``rebuilt`` check.
+       the functional constraints of its corner and holds every port's setup
+       and hold to its budget, within a tolerance of 5 ps. It must catch a
+       clock-to-output delay (``pix_valid``) or an input's setup
+       (``src_valid``) made to miss the budget by twice the tolerance.
+   * - ``dsc_shift_SS.lib``, ``dsc_shift_FF.lib``
+     - Timing model of ``dsc`` at SS and at FF in scan shift, with
+       ``scan_en`` and ``scan_mode`` high
+     - The same check with the shift constraints of its corner, against the
+       2 ns shift budget of every port but the clocks. Its damaged models slow
+       ``scan_out[0]`` and ``scan_in[0]``.
+   * - ``dsc_func_SS.sdc``, ``dsc_func_FF.sdc``, ``dsc_shift_SS.sdc``,
+       ``dsc_shift_FF.sdc``
+     - The block's constraints of each mode at one corner, every value
+       resolved
+     - Read by the Liberty check of the same mode and corner, which also
+       holds every port delay to the specification's budget, and by the
+       netlist check.
    * - ``dsc.v``
-     - Netlist of the release layout with the 16 scan chains
+     - Netlist of the release layout with the 16 scan chains, taps and
+       fillers included
      - Proved equivalent to the RTL with ``scan_en`` and ``scan_mode`` held
        low and the nine SRAMs compared at their pins
        (``make equivalence-final``). The own ``scan-shift`` check shifts every
        bit through all 16 chains of the same layout.
+   * - ``dsc_timing.v``
+     - The same netlist without the cells that have no Liberty model, which
+       are the 8,166 taps and 634,568 fillers of the release layout
+     - ``scripts/check_netlist.py``, described below.
    * - ``dsc_SS.spef``, ``dsc_FF.spef``
      - Routed parasitics at SS and FF
-     - The timing model is written only when every net is annotated.
+     - The timing models are written, and the netlist check passes, only when
+       every net is annotated.
    * - ``dsc.gds``
      - GDS of the release layout, with the kit's cell layouts merged
      - DRC and LVS of the release sign-off run
 
-The two constraint files give the port delays against a register clock pin
-inside the block (``-reference_pin``), the one nearest the mean arrival at SS
-and FF. Use them with the netlist and parasitics. With the timing models,
-count the budgets from the mean arrival in the model's header instead.
+Constraints for each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each constraint file gives the port delays against a register clock pin
+inside the block (``-reference_pin``), one for ``clk`` and one for ``pclk``,
+which the file's header names. It is the register nearest the mean clock
+arrival at the file's own corner, chosen as sign-off chooses it in its
+session of that mode and corner. For the release layout, sign-off run 5 took
+the same ``pclk`` registers and other ``clk`` registers, whose arrivals lie
+0.04 ps (SS) and 0.03 ps (FF) from those of the files in the layout tool's
+timing. Read the file of the corner that you time, with the netlist and the
+parasitics of the same corner. The registers differ between the corners. In the release layout, the ``pclk`` register of SS lies 0.25 ps
+from the mean at SS and 6.8 ps from the mean at FF, so a file read at the
+wrong corner shifts the APB budgets by up to that much. With the timing
+models, count the budgets from the mean arrival in the model's header
+instead.
+
+Each file is written in a session of the layout tool with that corner and
+mode alone. The reference register is chosen over every corner loaded in the
+session, and with both corners loaded one register served both, 1.2 ps from
+the mean at SS and 0.8 ps at FF for ``pclk`` in the release layout.
+
+Timing netlist
+~~~~~~~~~~~~~~
+
+``dsc_timing.v`` is the netlist to time the block with. The netlist check
+reads it as the chip would, in the layout tool: the kit's Liberty of all
+three threshold voltages at one corner with the two SRAM models,
+``dsc_timing.v`` linked as ``dsc``, the constraints of one mode at that
+corner, and then the parasitics of that corner. It fails on a cell without a
+Liberty model, on any warning while the constraints or parasitics are read,
+on a net without parasitics, and on an unclocked register or an unconstrained
+endpoint, and it fails as unable to run when an input cannot be read. Pins
+that drive nothing have no net to annotate and are counted apart. The release
+layout has 111, which are unused outputs such as adder carries and the three
+unread APB inputs. It must catch the layout netlist ``dsc.v``, whose taps and
+fillers become black boxes, and parasitics with one net left out.
+
+``make views`` runs the check for both modes at both corners. The table
+gives the worst slack that it reports for the release layout, beside the
+figures of sign-off run 5 for the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack
+     - Hold slack
+     - Sign-off run 5, setup and hold
+   * - ``func``, SS
+     - +52.45 ps
+     - +15.80 ps
+     - +52.5 ps, +15.8 ps
+   * - ``func``, FF
+     - +269.70 ps
+     - +5.08 ps
+     - +270.0 ps, +4.5 ps
+   * - ``shift``, SS
+     - +442.62 ps
+     - +15.80 ps
+     - +459.5 ps, +15.8 ps
+   * - ``shift``, FF
+     - +575.84 ps
+     - +5.08 ps
+     - +586.5 ps, +4.5 ps
+
+Hold at FF reads 0.6 ps above sign-off's. Sign-off extracts its own
+parasitics, and the cause of that difference was not traced. The worst shift
+setup path runs from ``presetn`` to ``sts_active`` through the reset bypass,
+with both budgets counted from the ``pclk`` reference register. The layout tool takes that register's latency early at
+the capture edge and late at the launch edge (133.1 and 150.5 ps at SS),
+where sign-off takes 150.5 ps for both, so the check reads 16.9 ps less at
+SS. The path at FF was not traced.
+
+Scan shift
+~~~~~~~~~~
+
+Time scan shift at the chip with the shift models, or flat with
+``dsc_timing.v``, the parasitics and the shift constraints of the corner in
+the layout tool, as the netlist check does. Hold ``scan_en`` and
+``scan_mode`` high, because the shift models have no arc on either and hold
+for no other value.
+
+Do not time scan shift flat in ``sta`` (OpenSTA 3.1). It passes no rising
+clock edge through a clock gate whose test enable is held high, so it leaves
+every register behind a gate unclocked. The ``clk`` reference registers of
+both corners sit behind gates, so every ``clk`` budget is lost as well. A
+flat read of the release layout at SS in ``sta`` left 14,221 endpoints
+unconstrained. The layout tool clocks those registers, and the shift models
+were written by it.
 
 Limits of the views
 -------------------
 
-- The timing models cover the functional mode only. Time scan shift on the
-  netlist and parasitics with ``dsc_shift.sdc``.
+- The shift models hold only while ``scan_en`` and ``scan_mode`` are high.
 - Arcs through the SRAMs rest on the SRAMs' Liberty models, which exist at the
   typical corner only and are taken with a 10% derate. They are estimates.
 - The models leave out the constraints' exceptions given with ``-through`` or
-  ``-to``. ``rst_n`` and ``presetn`` carry setup checks only, and
-  ``scan_en``, ``scan_mode``, ``apb_paddr[1:0]`` and ``apb_penable`` carry no
-  arc.
+  ``-to``. In the functional models ``rst_n`` and ``presetn`` carry setup
+  checks only. In the shift models they carry setup and hold checks and
+  their paths through the reset bypass to the ready and status outputs.
+  ``scan_en``, ``scan_mode``, ``apb_paddr[1:0]`` and ``apb_penable`` carry
+  no arc in either mode.
 - Setup and hold checks in the models include the block's 5% on-chip
   variation. Clock-to-output delays carry none, so derate them as you derate
   your own cells.
 - The models were written without a driver on the ports, and your own drivers
   add their delay at the top.
 - The Liberty check holds the models to the budgets, not to the layout. On the
-  first build of the views, flat timing of the layout and the model, from the
-  same mean arrival and parasitics, differed by at most 3.3 ps at SS and
-  2.0 ps at FF over 1,132 port checks. ``make views`` does not repeat that
-  comparison. The differences come from the model's slew tables and the ideal
-  clock edge at which it is written.
+  first build of the views, flat timing of the layout and the functional
+  model, from the same mean arrival and parasitics, differed by at most
+  3.3 ps at SS and 2.0 ps at FF over 1,132 port checks. The same comparison
+  of the shift models on the release layout, in the layout tool, gave at most
+  2.7 ps at SS and 1.7 ps at FF over 1,136 port checks, with the model at most
+  2.3 ps on the optimistic side. ``make views`` does not repeat either
+  comparison. The first build traced its differences to the model's slew
+  tables and the ideal clock edge at which it is written. Those of the shift
+  models were not traced.
 - A port passes the Liberty check with up to 5 ps beyond its budget. Its
-  damaged inputs touch one output delay (``pix_valid``) and one input setup
-  (``src_valid``) only, and no hold check.
+  damaged inputs touch one output delay and one input setup in each mode
+  (``pix_valid`` and ``src_valid``, ``scan_out[0]`` and ``scan_in[0]``), and
+  no hold check.
 - The ECO stage pads every hold end that the flow's own timing reads below
   5 ps at FF, and the flow's timing reads hold within 1 ps of sign-off. The
   margin is kept for you: flat timing of the chip, with your clock and
