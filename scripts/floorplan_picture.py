@@ -15,6 +15,7 @@ from cell_counts import unit_of
 from layout_cells import PHYSICAL_ONLY, Layout, LayoutError, box_of, lef_sizes
 
 # Legend entries: label, units of cell_counts.py, colour; cells of no listed unit are "other"
+SPARES = "(spare cells)"
 GROUPS = (
     ("window and crossbar", ("u_window", "u_crossbar"), 0xe15759),
     ("lane units", ("g_lane[*]",), 0x4e79a7),
@@ -25,6 +26,7 @@ GROUPS = (
     ("tile buffers", ("u_tile_buffers",), 0xedc948),
     ("command input, output packer", ("u_cmd_in", "u_out_packer"), 0x9c755f),
     ("APB bridge and registers", ("u_apb_bridge", "u_apb_reset_sync", "u_regs"), 0xff9da7),
+    ("spare cells", (SPARES,), 0x000000),
     ("clock tree, buffers, other", (), 0xbab0ac),
 )
 OTHER = len(GROUPS) - 1
@@ -87,7 +89,8 @@ def main():
         elif PHYSICAL_ONLY.match(part.master):
             hidden += 1
         else:
-            boxes[group_of.get(unit_of(part.name, part.master), OTHER)].insert(box.to_itype(DBU))
+            unit = SPARES if part.name.startswith("spare_") else unit_of(part.name, part.master)
+            boxes[group_of.get(unit, OTHER)].insert(box.to_itype(DBU))
     counts = [region.count() for region in boxes]
     if sum(counts) == 0:
         print(f"floorplan-picture: FAIL, no standard cells in {args.design}")
