@@ -426,10 +426,9 @@ output packer. Each cluster takes two adjacent rows, the tie cells and flops on
 one and the gates on the other, within 10 um. Every cell of every unit must lie
 within 40 um (Manhattan) of a cluster's center. The 5.4 um channels beside the
 SRAMs hold their hold buffers and no cluster, so a unit's cells there may lie
-up to 70 um away. The cells
-are placed and fixed in the floorplan stage, before global placement, and named
-``spare_NN_KIND_I`` (``spare_07_nand2x1_0``), so that a fix can find them by
-name. ``views/dsc_spares.txt`` lists every cluster and cell with its place.
+up to 70 um away. The cells are placed and fixed in the floorplan stage, before
+global placement, and named ``spare_NN_KIND_I`` (``spare_07_nand2x1_0``), so
+that a fix can find them by name. ``views/dsc_spares.txt`` lists every cluster and cell with its place.
 
 Every input of a spare gate and the D input of each spare flop is tied low by
 the cluster's own ``TIELO``. The ``TIEHI`` stays free for a fix that needs a
@@ -440,9 +439,9 @@ The spare flops are clocked by ``clk`` ahead of every clock gate, with
 ``scan_en`` on their scan enable, so that a fix can use one without touching
 the clock tree. They join the scan chains at stitching like every other scan
 flop, so that a fix that uses one stays testable and the shift simulation
-exercises them. The price is clock power in idle. Every other register sits
-behind a clock gate, so the ungated branch of the tree reaches the spare flops
-with leaves of their own: 20 leaf buffers drive spare flops alone and 11 more
+exercises them. The price is clock power in idle. Almost every other register
+of ``clk`` sits behind a clock gate, so the ungated branch of the tree reaches
+the spare flops with leaves of their own: 20 leaf buffers drive spare flops alone and 11 more
 drive them with other sinks. The spare flops and those 20 leaves draw about
 0.17 mW at SS with the clock running, about 8% of the block's idle power
 (``runs/layout-1.1.rst``). Tying their clocks instead would save that, but

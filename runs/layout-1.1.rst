@@ -126,8 +126,8 @@ Cost of the spare flops' clock
 
 A one-off timer session on trial c's ECO layout (SS, clock toggling, every
 other input held) traced the tree to the 74 spare flops: they hang on 31 leaf
-nets, 20 of which drive spare flops alone, because every other register sits
-behind a clock gate. The flops drew 70.6 uW and those 20 leaf buffers 95.0 uW,
+nets, 20 of which drive spare flops alone, because almost every other
+register sits behind a clock gate. The flops drew 70.6 uW and those 20 leaf buffers 95.0 uW,
 about 0.17 mW together; all 555 spare cells drew 74.6 uW. The own idle-power
 check on the same layout gave 2.181 mW of standard-cell power in idle, 10.6%
 of full load (release 1.0: 1.889 mW, 9.4%), of which the clock tree took
