@@ -12,9 +12,9 @@ registers are described in the interface document (*Interface of the
 die-shift compensator*), and the budgets behind them in the specification
 (*Die-shift compensator specification*).
 
-The figures below come from the release layout, which ``make signoff``
-rebuilds from a clean checkout. Sign-off run 5 (commit d3cc655) judged that
-layout, and the release run of release 1.0 rebuilt it unchanged. Both are
+The figures below come from the layout of release 1.1, which ``make signoff``
+rebuilds from a clean checkout. Sign-off run 6 (commit 056e26a) judged that
+layout, and the release run of release 1.1 rebuilt it unchanged. Both are
 recorded in ``runs/``.
 
 Outline and placement
@@ -27,7 +27,7 @@ Outline and placement
      - Value
      - Source
    * - Outline
-     - 250.992 x 166.320 um (1.51:1), 41,745 um2
+     - 250.968 x 166.320 um (1.51:1), 41,741 um2
      - die area of the release layout's DEF
    * - Routing inside the block
      - signals on M1 to M7, supply straps up to M9
@@ -169,12 +169,12 @@ straps comes on top and belongs to the chip's own budget.
      - Source
    * - VDD
      - 3% of the supply
-     - 1.31% (8.3 mV)
-     - sign-off run 5, commit d3cc655
+     - 1.58% (10.0 mV)
+     - sign-off run 6, commit 056e26a
    * - VSS
      - 3% of the supply
      - 1.44% (9.1 mV)
-     - sign-off run 5, commit d3cc655
+     - sign-off run 6, commit 056e26a
 
 The drop is a pessimistic estimate, because the power that it rests on counts
 the SRAMs twice (see `Power`_).
@@ -206,7 +206,7 @@ Each clock has its own tree inside the block. The table below gives each
 tree's insertion delay to the registers, SRAMs aside, and the skew among them.
 The ECO stage report counts from an ideal edge at the input of the
 constraints' port driver (``BUFx4_ASAP7_75t_R``), so its insertion delays
-include that driver's delay, 7 to 18 ps by clock and corner. The timing
+include that driver's delay, 3 to 19 ps by clock and corner. The timing
 models' headers give the mean arrival after the clock pin itself, with the
 driver taken out. The port budgets count from that mean.
 
@@ -220,29 +220,29 @@ driver taken out. The port budgets count from that mean.
      - Skew
      - Mean after the clock pin
    * - ``clk``, SS
-     - 6,944
-     - 256.1 ps
-     - 243.8 to 270.5 ps
-     - 26.7 ps
-     - 238.60 ps
+     - 7,018
+     - 242.8 ps
+     - 228.2 to 258.5 ps
+     - 30.3 ps
+     - 223.31 ps
    * - ``clk``, FF
-     - 6,944
-     - 159.0 ps
-     - 146.5 to 168.5 ps
-     - 22.0 ps
-     - 151.86 ps
+     - 7,018
+     - 149.5 ps
+     - 140.5 to 165.1 ps
+     - 24.6 ps
+     - 141.43 ps
    * - ``pclk``, SS
      - 90
-     - 142.0 ps
-     - 139.9 to 144.2 ps
-     - 4.3 ps
-     - 125.61 ps
+     - 84.3 ps
+     - 78.9 to 86.5 ps
+     - 7.5 ps
+     - 78.72 ps
    * - ``pclk``, FF
      - 90
-     - 84.3 ps
-     - 82.0 to 91.1 ps
-     - 9.1 ps
-     - 77.07 ps
+     - 50.6 ps
+     - 49.5 to 51.8 ps
+     - 2.3 ps
+     - 47.72 ps
 
 The register counts, insertion delays and skews come from the ECO stage report
 of the release layout, and the mean after the clock pin from the headers of
@@ -295,10 +295,10 @@ edge that launches it.
      - 2 ns
 
 In the Liberty check of the release views, with the budgets at the pins, the
-least setup slack is +117.2 ps on ``cmd_data`` at SS and the least hold slack
-+11.1 ps on ``apb_paddr`` at FF. In scan shift, the shift models leave at
-least +459.8 ps of setup, on ``presetn`` and ``sts_active`` at SS, and
-+11.1 ps of hold, on ``apb_paddr`` at FF.
+least setup slack is +123.4 ps on ``cmd_data`` at SS and the least hold slack
++8.4 ps on ``apb_pwdata`` at FF. In scan shift, the shift models leave at
+least +359.6 ps of setup, on ``rst_n`` at SS, and +8.4 ps of hold, on
+``apb_pwdata`` at FF.
 
 The APB side is timed on ``pclk`` at 100 MHz, so your APB logic has 5 ns of
 each 10 ns cycle on both the inputs and the outputs. ``apb_paddr[1:0]`` and
@@ -410,26 +410,29 @@ release layout: the ``workload`` run for full load, and the idle part of the
      - Release
      - Source
    * - Standard-cell power at full load
-     - 20.0 mW
-     - own checks of sign-off run 5
+     - 20.6 mW
+     - own checks of sign-off run 6
    * - Standard-cell power at idle
-     - 1.89 mW
-     - own checks of sign-off run 5
+     - 2.18 mW
+     - own checks of sign-off run 6
    * - Idle share of full load (at most 15%)
-     - 9.4%
-     - own checks of sign-off run 5
+     - 10.6%
+     - own checks of sign-off run 6
    * - Power on the workload, SRAMs included
-     - 72.7 mW
-     - sign-off run 5, commit d3cc655
+     - 73.2 mW
+     - sign-off run 6, commit 056e26a
    * - Of which SRAMs
      - 59.8 mW (25.8 mW from the SRAM models, 34 mW added)
-     - sign-off run 5, commit d3cc655
+     - sign-off run 6, commit 056e26a
+   * - Of which leakage
+     - 1.96 mW
+     - sign-off run 6, commit 056e26a
 
 The SRAM figures are estimates, because the SRAM models are abstracts with
 typical timing only. The specification counts the SRAMs apart from the
 standard cells, at 4 mW for each tile SRAM and 2 mW for the table, 34 mW in
 all. Sign-off adds those figures to the power that each SRAM's own Liberty
-model gives, so it counts the SRAM power twice. Sign-off run 4 gave 59.8 mW
+model gives, so it counts the SRAM power twice. Sign-off run 6 gave 59.8 mW
 for the SRAMs where the specification counts 34 mW. For the chip's power
 budget, take the SRAMs of each copy at the specification's 34 mW, which is an
 estimate too. The static drop above rests on the doubled figure, which makes
@@ -454,7 +457,8 @@ Views
 The views are written from the release layout by ``make views`` into
 ``build/dsc/views/``, and each is read back by a check. ``make views-bad``
 runs each check on damaged views, which it must fail. The abstract, the
-timing models and the constraints are committed in ``views/``. The sign-off
+timing models, the constraints and the spare cell report are committed in
+``views/``. The sign-off
 ``rebuilt`` check holds the committed files equal to a fresh build. The GDS,
 netlists and parasitics are too large to commit, so take them from the build
 folder of the same commit.
@@ -502,7 +506,7 @@ folder of the same commit.
        bit through all 16 chains of the same layout.
    * - ``dsc_timing.v``
      - The same netlist without the cells that have no Liberty model, which
-       are the 8,166 taps and 634,568 fillers of the release layout
+       are the 8,166 taps and 628,003 fillers of the release layout
      - ``scripts/check_netlist.py``, described below.
    * - ``dsc_SS.spef``, ``dsc_FF.spef``
      - Routed parasitics at SS and FF
@@ -519,20 +523,24 @@ Each constraint file gives the port delays against a register clock pin
 inside the block (``-reference_pin``), one for ``clk`` and one for ``pclk``,
 which the file's header names. It is the register nearest the mean clock
 arrival at the file's own corner, chosen as sign-off chooses it in its
-session of that mode and corner. For the release layout, sign-off run 5 took
-the same ``pclk`` registers and other ``clk`` registers, whose arrivals lie
-0.04 ps (SS) and 0.03 ps (FF) from those of the files in the layout tool's
-timing. Read the file of the corner that you time, with the netlist and the
-parasitics of the same corner. The registers differ between the corners. In the release layout, the ``pclk`` register of SS lies 0.25 ps
-from the mean at SS and 6.8 ps from the mean at FF, so a file read at the
-wrong corner shifts the APB budgets by up to that much. With the timing
-models, count the budgets from the mean arrival in the model's header
-instead.
+session of that mode and corner. For the release layout, sign-off run 6 took
+the same ``pclk`` registers and other ``clk`` registers
+(``u_window_anchor.stage5_column[58]`` at SS and
+``u_window_anchor.stage4_row[10]`` at FF, against
+``u_window_anchor.lane_select[22]`` and ``u_region_loader.partial_term[21]``
+in the files). Their arrivals were not compared for this layout; in the
+release 1.0 layout the two choices lay within 0.04 ps of each other. Read the
+file of the corner that you time, with the netlist and the parasitics of the
+same corner. The registers differ between the corners. In the release 1.0
+layout the ``pclk`` register of SS lay 0.25 ps from the mean at SS and 6.8 ps
+from the mean at FF, so a file read at the wrong corner can shift the APB
+budgets by that much. With the timing models, count the budgets from the mean
+arrival in the model's header instead.
 
 Each file is written in a session of the layout tool with that corner and
 mode alone. The reference register is chosen over every corner loaded in the
 session, and with both corners loaded one register served both, 1.2 ps from
-the mean at SS and 0.8 ps at FF for ``pclk`` in the release layout.
+the mean at SS and 0.8 ps at FF for ``pclk`` in the release 1.0 layout.
 
 Timing netlist
 ~~~~~~~~~~~~~~
@@ -546,13 +554,13 @@ Liberty model, on any warning while the constraints or parasitics are read,
 on a net without parasitics, and on an unclocked register or an unconstrained
 endpoint, and it fails as unable to run when an input cannot be read. Pins
 that drive nothing have no net to annotate and are counted apart. The release
-layout has 111, which are unused outputs such as adder carries and the three
-unread APB inputs. It must catch the layout netlist ``dsc.v``, whose taps and
+layout has 550: unused outputs such as adder carries, the three unread APB
+inputs, and the open outputs of the spare gates and tie cells. It must catch the layout netlist ``dsc.v``, whose taps and
 fillers become black boxes, and parasitics with one net left out.
 
 ``make views`` runs the check for both modes at both corners. The table
 gives the worst slack that it reports for the release layout, beside the
-figures of sign-off run 5 for the same layout.
+figures of sign-off run 6 for the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -560,31 +568,32 @@ figures of sign-off run 5 for the same layout.
    * - Mode, corner
      - Setup slack
      - Hold slack
-     - Sign-off run 5, setup and hold
+     - Sign-off run 6, setup and hold
    * - ``func``, SS
-     - +52.45 ps
-     - +15.80 ps
-     - +52.5 ps, +15.8 ps
+     - +43.26 ps
+     - +15.40 ps
+     - +49.4 ps, +16.3 ps
    * - ``func``, FF
-     - +269.70 ps
-     - +5.08 ps
-     - +270.0 ps, +4.5 ps
+     - +275.19 ps
+     - +5.04 ps
+     - +282.1 ps, +5.0 ps
    * - ``shift``, SS
-     - +442.62 ps
-     - +15.80 ps
-     - +459.5 ps, +15.8 ps
+     - +325.87 ps
+     - +15.40 ps
+     - +360.9 ps, +16.3 ps
    * - ``shift``, FF
-     - +575.84 ps
-     - +5.08 ps
-     - +586.5 ps, +4.5 ps
+     - +544.22 ps
+     - +5.04 ps
+     - +552.0 ps, +5.0 ps
 
-Hold at FF reads 0.6 ps above sign-off's. Sign-off extracts its own
-parasitics, and the cause of that difference was not traced. The worst shift
-setup path runs from ``presetn`` to ``sts_active`` through the reset bypass,
-with both budgets counted from the ``pclk`` reference register. The layout tool takes that register's latency early at
-the capture edge and late at the launch edge (133.1 and 150.5 ps at SS),
-where sign-off takes 150.5 ps for both, so the check reads 16.9 ps less at
-SS. The path at FF was not traced.
+Hold at FF reads the same as sign-off's. Setup reads less slack than
+sign-off's, 6.2 ps less in ``func`` and 35.0 ps less in ``shift`` at SS. The
+worst shift path runs from ``rst_n`` through the core reset bypass to
+``src_ready``, with both budgets counted from the ``clk`` reference register.
+On the release 1.0 layout the shift difference was traced to that register's
+latency, which the layout tool takes early at the capture edge and late at the
+launch edge, where sign-off takes the late value for both. The differences on
+this layout were not traced.
 
 Scan shift
 ~~~~~~~~~~
@@ -651,23 +660,23 @@ Sign-off of the release
      - Release
      - Source
    * - Sign-off result, both modes at SS, TT and FF
-     - SIGNOFF PASS, 28 checks
-     - sign-off run 5, commit d3cc655
+     - SIGNOFF PASS, 29 checks
+     - sign-off run 6, commit 056e26a
    * - Setup slack, functional, SS
-     - +52.5 ps
-     - sign-off run 5, commit d3cc655
+     - +49.4 ps
+     - sign-off run 6, commit 056e26a
    * - Hold slack, functional and shift, FF
-     - +4.5 ps
-     - sign-off run 5, commit d3cc655
+     - +5.0 ps
+     - sign-off run 6, commit 056e26a
    * - Setup slack, shift, SS
-     - +459.5 ps
-     - sign-off run 5, commit d3cc655
+     - +360.9 ps
+     - sign-off run 6, commit 056e26a
    * - Clock latency, skew, port skew
-     - 256.2, 26.6, 11.2 ps
-     - sign-off run 5, commit d3cc655
+     - 242.8, 30.2, 12.3 ps
+     - sign-off run 6, commit 056e26a
    * - DRC markers outside the stock rules
      - 0, on 89 of the die's 442 windows
-     - sign-off run 5, commit d3cc655
+     - sign-off run 6, commit 056e26a
    * - LVS
      - pass
-     - sign-off run 5, commit d3cc655
+     - sign-off run 6, commit 056e26a

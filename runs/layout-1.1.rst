@@ -93,8 +93,13 @@ because the fenced bridge sits beside its pin.
 The layout has 2,282 more placed cells than release 1.0: the 555 spare
 cells, 1,304 more hold buffers, 77 more clock-tree leaves and about 500 more
 cells remapped by repair. The hold buffers come from the clock tree stage's
-repair (3,817 there, against 2,590 in all of release 1.0). Their cause was not
-traced further; the clock skew at SS rose from 26.7 to 30.3 ps.
+repair (3,498 added there, against 2,001 in release 1.0). By the pin that each
+one drives, 1,956 sit on scan inputs (1,171 in release 1.0) and 840 on
+functional data inputs (445); the SRAM inputs take 673 (669). The spare flops
+are not the cause: their clock arrives within the range of the other
+registers (mean 244.9 ps at SS against 242.8 ps). The range of the other
+registers widened from 26.7 to 30.3 ps at SS with the new placement, and the
+chains were stitched again over it. The cause was not traced further.
 
 Checks on trial c
 -----------------

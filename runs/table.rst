@@ -222,3 +222,13 @@ dash means that the stage was not reached or the figure not measured.
      - -
      - 8,021
      - ``layout-1.1.rst``
+   * - signoff-run6
+     - 056e26a
+     - sign-off, PASS
+     - +49.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,783
+     - ``signoff-run6.rst``

@@ -8,94 +8,84 @@ leaves a 128-bit port exactly 10 cycles after its command, one run per cycle.
 The block is one flat ASAP7 macro at 1.0 GHz with eight 256x128 tile SRAMs and
 a 256x64 descriptor table, configured over APB.
 
-![Floorplan of the release layout: SRAMs named, standard cells coloured by unit, routing hidden (sign-off run 5)](runs/layout.png)
+![Floorplan of the release 1.1 layout: SRAMs named, standard cells coloured by unit, spare cell clusters in black, routing hidden (sign-off run 6)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from sign-off run 5 (`runs/signoff-run5.rst`), which rebuilt the
-layout of commit d3cc655 from a clean checkout, and from the project's own
-checks on the same layout. The release run of release 1.0 rebuilt the same
-layout (`runs/release-1.0.rst`). SRAM power and every figure that rests on it
-(power, IR drop) are estimates, because the SRAM models are abstracts with
-typical timing only, and sign-off counts the SRAM power twice over (below).
+Figures come from sign-off run 6 (`runs/signoff-run6.rst`), which rebuilt the
+layout of commit 056e26a from a clean checkout, and from the project's own
+checks on the same layout. The last column gives release 1.0 (sign-off
+run 5, commit d3cc655). SRAM power and every figure that rests on it (power,
+IR drop) are estimates, because the SRAM models are abstracts with typical
+timing only, and sign-off counts the SRAM power twice over (below).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Release 1.1 (run 6, 056e26a) | Release 1.0 (run 5) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 28 checks | run 5, d3cc655 |
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +52.5 ps | run 5, d3cc655 |
-| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +4.5 ps | run 5, d3cc655 |
-| Scan shift | 200 MHz, both clocks | setup slack +459.5 ps, hold +4.5 ps | run 5, d3cc655 |
-| Throughput | 32 pixels per cycle | 32 | bench, run 5 |
-| Latency | 10 cycles, fixed | 10 in every run, spread 0 | bench, run 5 |
-| Port budgets | 400, 500, 450 ps, APB and status 5 ns | met (sdc, constrained, slack) | run 5, d3cc655 |
-| Port registers | within 30 ps of the mean arrival | port skew 11.2 ps | run 5, d3cc655 |
-| Clock tree | (designed, see the specification) | `clk` 256.2 ps at SS, 159.0 ps at FF, skew 26.6 ps | run 5, d3cc655 |
-| Size | about 50,000 placed cells, nine SRAMs | 52,906 placed cells (44,251 at synthesis) | run 5, d3cc655 |
-| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.99 x 166.32 um (41,745 um2), 49.5% after layout | run 5, d3cc655 |
-| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean | run 5, d3cc655 |
-| Static IR drop | within 3% per rail | VDD 1.31%, VSS 1.44% (estimate) | run 5, d3cc655 |
-| SLVT share | at most 35% of cells | 11.7% | own check, run 5 |
-| Idle power | at most 15% of full load | 9.4% (1.889 of 20.008 mW) | own check, run 5 |
-| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact | own check, run 5 |
-| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% | run 5, d3cc655 |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +49.4 ps | +52.5 ps |
+| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +5.0 ps | +4.5 ps |
+| Scan shift | 200 MHz, both clocks | setup slack +360.9 ps, hold +5.0 ps | +459.5 ps, +4.5 ps |
+| Throughput | 32 pixels per cycle | 32 | 32 |
+| Latency | 10 cycles, fixed | 10 in every run, spread 0 | the same |
+| Port budgets | 400, 500, 450 ps, APB and status 5 ns | met (sdc, constrained, slack) | met |
+| Port registers | within 30 ps of the mean arrival | port skew 12.3 ps | 11.2 ps |
+| Clock tree | (designed, see the specification) | `clk` 242.8 ps at SS, 149.5 ps at FF, skew 30.2 ps | 256.2, 159.0, 26.6 ps |
+| Size | about 50,000 placed cells, nine SRAMs | 55,188 placed cells, 555 of them spare (44,251 at synthesis) | 52,906 |
+| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.968 x 166.320 um (41,741 um2), 49.9% after layout | 250.992 x 166.320 um (41,745 um2), 49.5% |
+| Pins | on track in every allowed orientation | R0 and MY, all 575 signal pins on track and reached (orientation check) | R0 only; MY 187 pins off track |
+| Spare cells | about 1%, a cluster near every unit | 37 clusters, 555 cells, 1.01%, every unit within 40 um (70 um in the SRAM channels) | none |
+| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean | met |
+| Static IR drop | within 3% per rail | VDD 1.58%, VSS 1.44% (estimate) | 1.31%, 1.44% |
+| SLVT share | at most 35% of cells | 11.0% | 11.7% |
+| Idle power | at most 15% of full load | 10.6% (2.181 of 20.625 mW) | 9.4% (1.889 of 20.008 mW) |
+| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact | the same |
+| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% | 99.6%, 99.4%; 96.7% and 100% |
 
 ## Status
 
-The block is signed off: sign-off run 5 rebuilt commit d3cc655 from a clean
+The block is signed off: sign-off run 6 rebuilt commit 056e26a from a clean
 checkout with an empty build folder and gave SIGNOFF PASS in both modes at
 SS, TT and FF, and the own checks pass on the same layout. `signoff/pending`
-is empty. Release 1.0 is described below. The run table and the record of
+is empty. Release 1.1 is described below. The run table and the record of
 each run that decided something are in `runs/`.
-
-Closed since sign-off run 4:
-
-- The flow rebuilds every result from committed files alone. The ECO stage no
-  longer reads an earlier sign-off run's extraction.
-- The flow's timing matches sign-off's. The layout tool's extraction read 8 to
-  13% more capacitance than sign-off's; the flow now extracts with OpenROAD's
-  extractor and reads the result for each corner, and defines each timing
-  scene before its constraints. In `func` the flow reads setup and hold within
-  0.6 ps of sign-off (`runs/flow-correlation.rst`).
-- The clock tree is designed (SLVT buffers, leaves of 32 within 40 um, a 25 ps
-  skew bound, double width and spacing on the upper levels): insertion delay
-  256 ps against 308, skew 27 ps against 44, 1,800 fewer tree and hold cells
-  (`runs/clock-tree.rst`).
-- Hold at FF closes at +4.5 ps in sign-off, against +1.4 ps in run 4. The ECO
-  stage pads every end below 5 ps on the flow's own timing, and only those.
-- The layout tool's own options stand in `tools/layout_hooks.tcl`, with their
-  reasons; the layout scripts keep to OpenROAD's commands.
-- Equivalence holds the RTL's unknowns strict (`golden_x: free`) on the
-  synthesized, placed and final netlists, and all three prove.
-- Review case S5 has its row in the review table and a bench step.
-- The views for chip integration are built, checked and committed
-  (`views/`, *Integration notes for the die-shift compensator*).
 
 What stays open, or was not checked:
 
 - Sign-off counts the SRAM power twice over: it adds the specification's
   4 mW for each tile SRAM and 2 mW for the table to each SRAM's own Liberty
-  power. Run 5 gives 59.8 mW of SRAM power (25.8 mW from the models) where the
-  specification counts 34 mW, so the total power (72.7 mW) and the IR drop on
-  it are pessimistic estimates.
-- Sign-off's hold at FF, +4.5 ps, is 0.5 ps under the 5 ps that the ECO stage
-  pads to. The flow reads that end (an SRAM write-data pin) at 5.2 ps, so it
-  was never padded. In `shift` the flow reads setup 11 to 19 ps worse than
-  sign-off on a path with over 440 ps of slack.
-- An MY copy of the block cannot have all north and south pins on the kit's
-  tracks, because the M5 and M7 tracks have different offsets: placed best,
-  its 83 M7 pins sit 8 nm off track. Routing to them was not tried. The
-  integration notes say so.
+  power. Run 6 gives 59.8 mW of SRAM power where the specification
+  counts 34 mW, so the total power (73.2 mW) and the IR drop on it are
+  pessimistic estimates.
+- The spare flops run on the ungated clock, so the tree reaches them with 20
+  leaf buffers of their own. With those leaves they draw about 0.17 mW at SS,
+  and idle power rose from 9.4% to 10.6% of full load
+  (`runs/layout-1.1.rst`). The specification gives the reason.
+- Release 1.1 has 2,282 more placed cells than release 1.0: the 555 spare
+  cells, about 1,300 more hold buffers from the clock-tree stage's repair, 77
+  more tree leaves and about 500 more cells remapped by repair. The cause of
+  the extra hold buffers was not traced (`runs/layout-1.1.rst`).
+- Functional setup at SS fell from +52.5 to +49.4 ps and scan-shift setup
+  from +459.5 to +360.9 ps, both met. The worst shift path runs from
+  `rst_n` through the core reset synchronizer's bypass to `src_ready`.
+- The flow reads functional setup 6.2 ps below sign-off at SS and 9.8 ps
+  below at FF, where release 1.0 agreed within 0.6 ps. Hold agrees within
+  1 ps. The difference was not traced (`runs/signoff-run6.rst`).
+- Cells of a unit in the 5.4 um channels beside the SRAMs lie up to 65.6 um
+  from a spare cluster, since the channels hold no cluster.
+- The orientation check reaches each pin from outside the outline with one
+  straight stub on the pin's own layer, at one position for each orientation,
+  and takes the chip's tracks to start at its die origin. MX and R180 are not
+  allowed. The supply straps of an MY copy are mirrored, and the chip's
+  supply connections must follow them.
 - The mutant check passes at 96.7%, with one survivor in the region loader's
   product (survivor 19). It cannot reach an output: `make mutant-proof` proves
   that, with every register starting at zero and the clock gates taken as
   enables, and sign-off does not read that proof. The bench's rounding tiles
-  now catch the same change one bit higher.
-- The Liberty models cover the functional mode only, leave out the
-  exceptions given with `-through` or `-to`, and are checked against the
-  port budgets with 5 ps of tolerance.
-- The placed count is 52,906 cells against the planned 50,000, after the clock
-  tree and hold repair. The planned size is corrected in the run records;
-  nothing was padded or cut.
+  catch the same change one bit higher.
+- The Liberty models leave out the exceptions given with `-through` or `-to`,
+  and are checked against the port budgets with 5 ps of tolerance. Their
+  one-off comparisons with flat timing were made on the release 1.0 layout and
+  not repeated.
 - M6 use over the inner SRAMs is 52% (west) and 56% (east) at global route,
   a little above the plan's "about half" (finding R10).
 - M7 carries a supply strap pair every 21.6 um over the whole core, where the
@@ -108,31 +98,58 @@ What stays open, or was not checked:
 - A damage deeper than one inverted output was not tried on the strict
   equivalence job.
 
-The RTL is frozen at commit 700b94f (`runs/rtl-freeze.rst`): 44,251 cells and
-6,308 um2 at synthesis, a core of 246.67 x 162.00 um and a die of
-250.99 x 166.32 um (41,745 um2) at 46% starting utilization.
+The RTL is frozen at commit 700b94f (`runs/rtl-freeze.rst`) and is among the
+locked files: 44,251 cells and 6,308 um2 at synthesis, a core of
+246.67 x 162.00 um at 46% starting utilization.
+
+## Release 1.1
+
+Release 1.1 gives the chip a block that all eight copies can use, in R0 or
+MY, and base layers that leave room for a metal-only fix. It changes no RTL.
+
+- Pins on track in both orientations. The north and south pins now use M5
+  alone, and the die is 24 nm narrower (250.968 um, an odd multiple of
+  24 nm), so that a copy mirrored about the vertical axis on the chip's
+  0.192 um grid has every pin on its track. The release 1.0 abstract had 83
+  M7 pins off track in MY, because the M5 and M7 tracks have different
+  offsets. The abstract states `SYMMETRY Y`, and keeps at least 72 nm clear
+  round each pin, where one 48 nm pitch broke M4's spacing to a wide shape
+  for the router's stubs. A new check places the abstract in R0 and MY in an
+  empty floorplan with the kit's tracks and routes a stub to every pin; it
+  fails on the release 1.0 abstract.
+- Spare cells. 37 clusters of 15 LVT cells (inverters, buffers, NAND2, NOR2,
+  AOI21, OAI21, AOI22, AO22, XOR2, two scan flops, tie cells) are fixed in
+  the floorplan before global placement, with their inputs tied low, the
+  flops clocked and in the scan chains, and every unit within 40 um of a
+  cluster. `views/dsc_spares.txt` lists them, and a check in CI holds their
+  number, kinds, spacing and ties.
+- Views for eight copies. A timing netlist without taps and fillers, read
+  once by the views check as a chip would; integration constraints for each
+  mode and corner with the corner's own reference registers; timing models
+  for scan shift as well as the functional mode.
+- Layout. The APB bridge is fenced beside its pins during global placement,
+  and global routing keeps 25% of M2 for pin access (`runs/layout-1.1.rst`).
+  Hold at FF now closes at +5.04 ps, just over the 5 ps that the ECO stage
+  pads to, where release 1.0 closed at +4.5 ps.
+
+Sign-off run 6 recorded the figures of release 1.1 (`runs/signoff.csv`). The
+release run with the release bars is made on the commit that carries that
+record.
+
+Release 1.0 stays buildable at its commit. A second worktree rebuilds its
+layout, views and sign-off from its own files:
+
+    git worktree add ../dsc-1.0 1956fe3
+    cd ../dsc-1.0 && make signoff
+
+The RTL is the same in both releases.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make signoff SIGNOFF_ARGS=--release` builds
-from a clean checkout: RTL, constraints, layout to GDS, the views and their
-checks, the sign-off command with its release bars, and the own checks. The
-release run took commit 1956fe3 with an empty build folder and gave SIGNOFF
-PASS with 30 checks, `lock` and `record` among them, nothing pending, and the
-own checks passed. It rebuilt the layout of sign-off run 5 byte for byte, so
-every figure in the table above holds for it (`runs/release-1.0.rst`). It
-comes with:
-
-- the RTL (`rtl/`) and its testbench (`tb/`, `model/`, `tests/`),
-- constraints by mode (`constraints/`), synthesis (`tools/synth.tcl`), scan,
-  floorplan, power grid, placement, clock tree, routing and ECO scripts
-  (`flow/`),
-- the views (`views/`: abstract, Liberty at SS and FF, integration
-  constraints; the GDS, netlist, SPEF and scan chain table in
-  `build/dsc/views/` after `make views`),
-- the sign-off configuration (`signoff/`), the documents (`doc/`:
-  specification with floorplan and clocking, interface, integration notes,
-  design review, testbench guide) and the run records (`runs/`).
+Release 1.0 (commit 1956fe3, `runs/release-1.0.rst`) was the first signed-off
+layout: SIGNOFF PASS with 30 checks, the layout of sign-off run 5. It placed
+the north and south pins on M5 and M7, had no spare cells, and gave
+functional timing models and one integration constraint file for each mode.
 
 ## Using the repository
 
@@ -153,15 +170,18 @@ synthesizes and places the design from an empty build folder with checks for
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies (each seen to fail on a damaged input), proves the synthesized and
 placed netlists equal to the RTL, runs `signoff run --early` on the placed DEF,
-and holds the placed design to the floorplan and scan targets. It ends with a
-line `N passed, 0 failed` and took 17 minutes on 8 cores in its last run.
+holds the placed design to the floorplan and scan targets, and holds the spare
+cells to their plan (each check also on damaged inputs). It ends with a line
+`N passed, 0 failed` and took 17 minutes on 8 cores in its last run (9 steps,
+commit 056e26a).
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at SS, `build/dsc/synth.v`, cells by unit |
 | `make floorplan place` | floorplan, power grid, scan flop swap, global placement, chain stitching and repair |
 | `make cts route finish eco gds` | clock tree, routing, fill, extraction, the ECO stage and its timing report, and the GDS |
-| `make views`, `make views-bad` | the views for chip integration in `build/dsc/views/`, each read back by its check; the checks on damaged views |
+| `make views`, `make views-bad` | the views for chip integration in `build/dsc/views/`, each read back by its check, and the orientation check of the abstract; the checks on damaged views and on the release 1.0 abstract |
+| `make check-spares`, `make check-spares-bad` | the spare cell clusters of the latest layout against their plan; the check on damaged layouts |
 | `make equivalence`, `make equivalence-final` | the synthesized and placed netlists, and the final one, proved equal to the RTL |
 | `make signoff` | the whole level to GDS, the views, the sign-off command and the own checks; stops on a failure that `signoff/pending` does not list. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, clock at the port registers |
@@ -193,4 +213,4 @@ layout.
 | `signoff/` | sign-off configuration, the specification's limits, bump sites, pending items |
 | `doc/` | specification, interface, integration notes, design review, testbench guide |
 | `runs/` | run table, run records, layout picture and report excerpts |
-| `views/` | abstract, timing models and integration constraints of the release layout (generated by `make views`) |
+| `views/` | abstract, timing models, integration constraints and spare cell report of the release layout (generated by `make views`) |
