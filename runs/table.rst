@@ -232,3 +232,13 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,783
      - ``signoff-run6.rst``
+   * - release-1.1
+     - 6f1806b
+     - sign-off with release bars, PASS
+     - +49.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,783
+     - ``release-1.1.rst``

@@ -14,7 +14,8 @@ a 256x64 descriptor table, configured over APB.
 
 Figures come from sign-off run 6 (`runs/signoff-run6.rst`), which rebuilt the
 layout of commit 056e26a from a clean checkout, and from the project's own
-checks on the same layout. The last column gives release 1.0 (sign-off
+checks on the same layout. The release run of release 1.1 rebuilt the same
+layout (`runs/release-1.1.rst`). The last column gives release 1.0 (sign-off
 run 5, commit d3cc655). SRAM power and every figure that rests on it (power,
 IR drop) are estimates, because the SRAM models are abstracts with typical
 timing only, and sign-off counts the SRAM power twice over (below).
@@ -133,8 +134,11 @@ MY, and base layers that leave room for a metal-only fix. It changes no RTL.
   pads to, where release 1.0 closed at +4.5 ps.
 
 Sign-off run 6 recorded the figures of release 1.1 (`runs/signoff.csv`). The
-release run with the release bars is made on the commit that carries that
-record.
+release run took commit 6f1806b, which carries that record, with an empty
+build folder and gave SIGNOFF PASS with 30 checks, `lock`, `rebuilt` and
+`record` among them, nothing pending, and the own checks passed. It rebuilt
+the layout of run 6 byte for byte, so every figure in the table above holds
+for it (`runs/release-1.1.rst`).
 
 Release 1.0 stays buildable at its commit. A second worktree rebuilds its
 layout, views and sign-off from its own files:
