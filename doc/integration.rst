@@ -60,14 +60,15 @@ edge.
      - Reason
    * - R0, MY
      - yes
-     - every signal pin on its track and reached by the router, in the
-       orientation check below
+     - Every signal pin on its track and reached by the router, in the
+       orientation check below.
    * - MX, R180
      - no
-     - a pin at height y lands at H - y; the M4 pins would need the copy's
-       top edge at 0.024 um and the M6 pins at 0.032 um modulo their pitches,
-       which no position meets, so in the orientation check's trial of these
-       orientations the M4 pins stood 24 nm and the M6 pins 16 nm off track
+     - Mirrored about the horizontal axis, the M4 pins would need the copy's
+       top edge at 0.024 um and the M6 pins at 0.032 um, modulo their
+       pitches, which no position meets. A trial of these orientations in the
+       orientation check left the M4 pins 24 nm and the M6 pins 16 nm off
+       track.
 
 The SRAMs inside stand in R0 and MY, the orientations in which they were laid
 out and signed off, and an MY copy keeps them in those two. The SRAMs' own
@@ -86,8 +87,8 @@ only, one position for each orientation, and takes the chip's tracks to start
 at its die origin with the kit's offsets.
 
 Keep every M1 to M8 shape of your own out of the outline. The abstract blocks
-M1 to M8 over the whole outline, SRAMs included, and leaves a gap of one
-routing pitch round each signal pin only. You may route M9 over the block
+M1 to M8 over the whole outline, SRAMs included, and leaves a gap of a
+routing pitch, at least 72 nm, round each signal pin only. You may route M9 over the block
 between its supply straps.
 
 Pins
