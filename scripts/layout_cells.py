@@ -139,7 +139,9 @@ class Layout:
         elif section == "SPECIALNETS":
             self.special_layers.update(SUPPLY_WIRE.findall(text))
         elif section == "NETS":
-            self.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in CONNECTION.findall(text)]
+            # Connections come before the first option; a routed net's wiring after it holds points too
+            connections = text.split(" + ", 1)[0]
+            self.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in CONNECTION.findall(connections)]
 
     def core(self):
         """Bounding box of the rows, which is the core; the top row is as tall as the row pitch."""
