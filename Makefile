@@ -174,8 +174,7 @@ check_netlist = python3 scripts/check_netlist.py $(1) --corner $(3) --sdc $(VIEW
 
 views: $(VIEW_FILES) equivalence-final
 	$(check_lef)
-	@mkdir -p $(ORIENT_DIR)/views
-	$(call orientation_check,$(VIEWS_DIR)/dsc.lef,$(ORIENT_DIR)/views) | tee $(ORIENT_DIR)/views/report.txt
+	$(MAKE) --no-print-directory orientation-check
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_liberty,$(mode),$(corner)) && )) true
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_netlist,$(VIEWS_DIR)/dsc_timing.v,$(mode),$(corner)) && )) true
 
@@ -211,13 +210,13 @@ run_view = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF=$
   $(LAYOUT) flow/views_$(3).tcl 2>&1 | tee $(VIEWS_DIR)/$(3)_$(1)_$(2).log
 $(addprefix $(VIEWS_DIR)/,dsc_SS.lib dsc_shift_SS.lib dsc_func_SS.sdc dsc_shift_SS.sdc): $(VIEWS_SPEF_SS)
 $(addprefix $(VIEWS_DIR)/,dsc_FF.lib dsc_shift_FF.lib dsc_func_FF.sdc dsc_shift_FF.sdc): $(VIEWS_SPEF_FF)
-$(FUNC_MODELS): $(VIEWS_DIR)/dsc_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
+$(FUNC_MODELS): $(VIEWS_DIR)/dsc_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_session.tcl flow/views_timing.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_view,func,$*,timing)
-$(SHIFT_MODELS): $(VIEWS_DIR)/dsc_shift_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
+$(SHIFT_MODELS): $(VIEWS_DIR)/dsc_shift_%.lib: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_session.tcl flow/views_timing.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_view,shift,$*,timing)
-$(VIEW_SDCS): $(VIEWS_DIR)/dsc_%.sdc: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_sdc.tcl
+$(VIEW_SDCS): $(VIEWS_DIR)/dsc_%.sdc: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_session.tcl flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_view,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),sdc)
 

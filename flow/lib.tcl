@@ -187,9 +187,18 @@ proc check_timing_setup {} {
 
 # Libraries of both corners. The SRAM models, which exist at the typical corner only, are read once
 # and serve both, so the constraints' derates on them hold in every scene.
+# Libraries of one corner, SS or FF: the fast ones are the slow list with the corner's name changed
+proc corner_libraries {corner} {
+  global slow_libs
+  if {$corner ni {SS FF}} {
+    error "no libraries for corner $corner"
+  }
+  lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }
+}
+
 proc read_corner_libraries {} {
   global slow_libs fast_libs
-  set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+  set fast_libs [corner_libraries FF]
   foreach lib $slow_libs {
     read_liberty $lib
   }

@@ -119,8 +119,8 @@ append header "# $supply_top_layer carries the VDD and VSS straps only, which ar
 set lef [string map [list $obs_block "\n[join $obs_lines \n]\n"] $lef]
 regsub {^#[^\n]*\n} $lef "" lef
 
-# Allow R0 and MY only. Mirrored about the x axis, as in MX and R180, the SRAMs inside would stand in
-# orientations in which they were neither laid out nor signed off.
+# Allow R0 and MY only. Mirrored about the x axis, as in MX and R180, the west and east pins on M4 and
+# M6 cannot all stay on their tracks, whose offsets differ.
 regsub -all -line {^[ \t]*SYMMETRY[^\n]*\n} $lef "" lef
 if {[regsub -line {^([ \t]*)SIZE [^\n]*;$} $lef "&\n\\1SYMMETRY Y ;" lef] != 1} {
   error "the abstract has no SIZE statement to follow with the symmetry"

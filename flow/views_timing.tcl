@@ -1,31 +1,6 @@
 # Timing model of dsc in one mode at one corner
 
-source flow/settings.tcl
-source flow/lib.tcl
-
-set corner $::env(VIEWS_CORNER)
-set mode $::env(VIEWS_MODE)
-set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
-set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$build_dir/eco_$corner.spef"}]
-if {$corner ni {SS FF}} {
-  error "no libraries for corner $corner"
-}
-if {$mode ni {func shift}} {
-  error "no constraints for mode $mode"
-}
-if {![file exists $spef]} {
-  error "no parasitics at $corner: $spef"
-}
-set_thread_count $threads
-
-# Read the final layout with the corner's libraries and its parasitics
-read_db $build_dir/eco.odb
-set libs [expr {$corner eq "SS" ? $slow_libs : [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]}]
-foreach lib $libs {
-  read_liberty $lib
-}
-source $platform/setRC.tcl
-read_spef $spef
+source flow/views_session.tcl
 
 # Copy the mode's constraints without the port drivers, which the model would count into every
 # arc. The common file is sourced from the copy.

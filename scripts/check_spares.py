@@ -10,7 +10,7 @@ import sys
 # Keep the shared module's bytecode out of the source tree
 sys.dont_write_bytecode = True
 from check_report import CannotRun, Report, run_check
-from layout_cells import PHYSICAL_ONLY, Layout, LayoutError, lef_sizes
+from layout_cells import PHYSICAL_ONLY, Layout, LayoutError, box_of, lef_sizes
 from cell_counts import unit_of
 
 # Spare cell targets
@@ -103,9 +103,8 @@ def check(args):
         raise CannotRun(f"{args.design} holds {len(srams)} SRAMs and {len(logic)} logic cells")
 
     def center_of(component):
-        state, x, y, orient = component.place
-        width, height = sizes[component.master]
-        return (x + width / 2, y + height / 2)
+        left, bottom, right, top = box_of(component, sizes)
+        return ((left + right) / 2, (bottom + top) / 2)
 
     # SRAM row and center column, for the regions in the report
     tile_srams = [sram for sram in srams if sram.master == "fakeram_256x128"]
