@@ -50,6 +50,22 @@ SS, TT and FF, and the own checks pass on the same layout. `signoff/pending`
 is empty. Release 1.1 is described below. The run table and the record of
 each run that decided something are in `runs/`.
 
+Closed since release 1.0:
+
+- An MY copy had 83 pins 8 nm off track; every pin is now on track in R0 and
+  MY, and a check in `make views` shows it (run 6).
+- The abstract named no symmetry, and its one-pitch clearance round each pin
+  broke M4's wide-metal spacing for a router reaching the pins; it now states
+  `SYMMETRY Y` and keeps 72 nm clear.
+- Sign-off's hold at FF was 0.5 ps under the ECO stage's 5 ps margin; run 6
+  reads +5.04 ps.
+- The netlist view kept taps and fillers; a timing netlist without them is
+  written and read once as a chip would.
+- The integration constraints took one reference register per mode across
+  both corners; there is now one file for each mode and corner.
+- The timing models covered `func` only; `shift` models are added.
+- The base layers held no spare cells; 37 clusters are now placed.
+
 What stays open, or was not checked:
 
 - Sign-off counts the SRAM power twice over: it adds the specification's
