@@ -61,3 +61,14 @@ The release figures that the table does not list (shift setup, clock
 latency and skew, IR drop, cells, SLVT share, idle power) come from the same
 layout and match run 6, as the ``record`` check and the byte-identical DEF
 show.
+
+After the release run
+---------------------
+
+Commits 8b8242c and 35c91f0 changed the DEF reader of the own checks and
+restructured the view scripts (one session script for the models and the
+constraints, one procedure for a corner's libraries). A rebuild of the flow
+from the floorplan with those scripts gave the same final DEF (SHA-256
+d174ca0b...) and views byte-identical to the committed ones, and ``make
+views-bad``, ``make check-spares-bad`` and ``make check-floorplan-bad`` caught
+every damage. No whole sign-off was run again at the final head.
