@@ -275,6 +275,46 @@ error until you clear exposure enable.
 A start command while a sequence is active is also a sequence error. It sets
 ``SEQ_ERROR`` and is otherwise ignored.
 
+Halt on a sequence error (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``HALT_ON_ERROR`` (``CTRL`` bit 2) is set, a sequence error of any kind
+also clears exposure enable, and the sequence ends as in *Ending a sequence*.
+While it is clear, the block behaves as release 1.1, cycle for cycle.
+
+Take the erroneous command as accepted at rising edge n. The halt takes effect
+at edge n+1, the edge at which ``SEQ_ERROR`` sets:
+
+- ``EXPOSE`` reads 0 from edge n+1, and ``cmd_ready`` and ``src_ready`` are low
+  from edge n+1 on, as after a write that clears exposure enable and takes
+  effect at edge n+1.
+- At most one command is taken after the erroneous one: the command offered
+  in the cycle between edges n and n+1, taken at edge n+1. ``cmd_ready`` in that
+  cycle was decided at edge n from the block's state and the command taken
+  there, as *Acceptance of commands* describes; the error is registered at
+  edge n and acts on exposure enable one edge later, which keeps the halt off
+  the command port's input path. ``cmd_ready`` can be high in that cycle after
+  a run with the wrong tile number or a start command while a sequence is
+  active. After a run with no active sequence it is already low, and no
+  command is taken after the error.
+- A command taken at edge n+1 is handled like any command taken at the edge at
+  which exposure enable clears: a run of the expected tile leaves with its
+  data, and any other command is a sequence error of its own (all pixels 0,
+  ``pix_overflow``, no other effect).
+- Every run already accepted leaves with its data, the erroneous one with all
+  pixels 0 and ``pix_overflow`` set. Once the pipeline is empty, both tile
+  buffers and both region sets are emptied and ``ACTIVE`` clears.
+- ``RUN_COUNT`` counts every run that left the east port, the erroneous run and
+  the one taken at edge n+1 included. Once ``ACTIVE`` reads 0 it no longer
+  changes, and if it was written 0 before the start command it is the number
+  of runs that the block took in the sequence: every run up to that number
+  was taken, in order, and none after it. The erroneous run is the last of
+  them, or the one before the last when a command was taken at edge n+1; the
+  sequencer knows which from its own count of accepted commands, and
+  ``OVERFLOW_COUNT`` and ``pix_overflow`` mark the blank runs.
+- Exposure enable stays clear until software sets it again. The next start
+  command is then taken as after any end of a sequence, and tile 0 is expected.
+
 Ending a sequence
 ~~~~~~~~~~~~~~~~~
 
@@ -465,7 +505,7 @@ Addresses are byte addresses on ``apb_paddr``. Every transfer is 32 bits wide.
    * - 0x000
      - ``CTRL``
      - read/write
-     - Bit 0 ``EXPOSE``, exposure enable. Bit 1 ``IRQ_EN``, interrupt enable.
+     - Bit 0 ``EXPOSE``, exposure enable. Bit 1 ``IRQ_EN``, interrupt enable. Bit 2 ``HALT_ON_ERROR`` (from release 1.2), a sequence error clears ``EXPOSE``.
    * - 0x004
      - ``STATUS``
      - read, write 1 to clear
@@ -580,3 +620,13 @@ Order of conflicting requests
      - The write wins
    * - ``STATUS`` clear and a new error in one cycle
      - The bit stays set
+   * - ``CTRL`` write and a halting error taking effect at one edge (from release 1.2)
+     - ``EXPOSE`` clears whatever the write gives it; ``IRQ_EN`` and ``HALT_ON_ERROR`` take the written values
+   * - ``STATUS`` clear of ``SEQ_ERROR`` and a halting error at one edge (from release 1.2)
+     - ``SEQ_ERROR`` stays set and the sequence halts
+   * - A halting error while exposure enable is already being cleared (from release 1.2)
+     - The sequence ends once, as the write alone would end it; the halt changes nothing more
+   * - ``HALT_ON_ERROR`` written at the edge at which an error halts (from release 1.2)
+     - The value before that edge decides: a write that sets the bit does not halt on this error, one that clears it does not stop this halt; the new value applies from the next error
+   * - Core reset during a halt (from release 1.2)
+     - As any core reset: runs in flight are lost, every register resets, ``HALT_ON_ERROR`` and ``EXPOSE`` included, and the core leaves reset with no sequence active
