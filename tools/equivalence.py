@@ -134,6 +134,15 @@ def copy_netlist(args, inputs):
     text = SCAN_FLOP.sub(tie, text)
     say(f"netlist copy: {flops} scan flops, {tied} of them with an open scan input tied low")
 
+    # Name each spare flop that an ECO uses after the RTL register it holds, since the checker pairs
+    # registers by name
+    for old, new in args.renames:
+        text, count = re.subn(rf"^(\s*SDF\w+\s+){re.escape(old)}(\s*\()", lambda match: f"{match.group(1)}\\{new} {match.group(2)}",
+                              text, flags=re.M)
+        if count != 1:
+            fail(f"{args.netlist}: {count} flops named {old}, one expected")
+        say(f"netlist copy: flop {old} named {new}")
+
     if args.damage:
         text = damage(text)
 
@@ -198,8 +207,18 @@ def main():
     parser.add_argument("--elaborator", default="gatesyn")
     parser.add_argument("--budget", type=int, default=1200, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rename", help="file of spare flops and the RTL registers that they hold, a pair a line")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
+    args.renames = []
+    if args.rename:
+        try:
+            lines = open(args.rename).read().split("\n")
+        except OSError as error:
+            fail(f"cannot read {args.rename}: {error}")
+        args.renames = [tuple(line.split()) for line in lines if line.strip()]
+        if not args.renames or any(len(pair) != 2 for pair in args.renames):
+            fail(f"{args.rename} holds no pairs or a line that is not one")
 
     # Resolve every path, since the checker refuses one through a symbolic link
     args.netlist = os.path.realpath(args.netlist)
