@@ -30,7 +30,8 @@ CHANNEL_DISTANCE = 70.0
 CHANNEL_WIDTH = 10.0
 CENTER_CLUSTERS = 6
 SOUTH_CLUSTERS = 20
-DAMAGES = ("no-spares", "drop-cluster", "drop-kind", "move-cluster", "unfix", "untie")
+DAMAGES = ("no-spares", "drop-cluster", "drop-kind", "move-cluster", "unfix", "untie", "used-tied")
+OUTPUT_PINS = ("Y", "QN", "H", "L")
 CLUSTER_NAME = re.compile(r"^(spare_\d+)_")
 
 
@@ -44,7 +45,7 @@ def region_of(x, y, row, center):
     return "SRAM row"
 
 
-def damage(layout, kind):
+def damage(layout, kind, used):
     spares = [component for component in layout.components if component.name.startswith("spare_")]
     if not spares:
         raise CannotRun("the layout has no spare cells to damage")
@@ -70,16 +71,30 @@ def damage(layout, kind):
     elif kind == "untie":
         tie_net = next(name for name in layout.nets if name.startswith(first + "_tie"))
         layout.nets[tie_net] = layout.nets[tie_net][:-1]
+    elif kind == "used-tied":
+        if not used:
+            raise CannotRun("the damage used-tied needs the used cells (--used)")
+        cell = sorted(used)[0]
+        for net, connections in layout.nets.items():
+            pins = [pin for inst, pin in connections if inst == cell and pin not in OUTPUT_PINS + ("CLK", "SE", "SI")]
+            if pins:
+                layout.nets[net] = [connection for connection in connections if connection != (cell, pins[0])]
+                layout.nets[CLUSTER_NAME.match(cell).group(1) + "_tie_low"].append((cell, pins[0]))
+                return
+        raise CannotRun(f"{cell} has no wired input to tie")
 
 
 def check(args):
     try:
         sizes = lef_sizes(args.lef)
         layout = Layout(args.design, sections=("COMPONENTS", "NETS"))
+        used = set(open(args.used).read().split()) if args.used else set()
     except (OSError, LayoutError) as error:
         raise CannotRun(str(error))
+    if args.used and not used:
+        raise CannotRun(f"{args.used} names no cell")
     if args.damage:
-        damage(layout, args.damage)
+        damage(layout, args.damage, used)
         print(f"Damage: {args.damage}")
 
     # Spares by cluster, and the logic cells that they serve
@@ -178,7 +193,11 @@ def check(args):
                          f"every cell within {bound:.0f} um of a cluster; farthest {worst[1][0]:.1f} um ({worst[1][1]})"
                          f"{'; over: ' + ', '.join(over[:4]) if over else ''}")
 
-    # Inputs tied low through the cluster's own tie cell, clocks and scan enables live, outputs open
+    # Inputs tied low through the cluster's own tie cell, clocks and scan enables live, outputs open.
+    # A cell that an ECO uses has no input tied and drives a net.
+    unknown = used - {cell.name for cells in clusters.values() for cell in cells}
+    if unknown:
+        raise CannotRun(f"used cells that are no spare cells of the layout: {', '.join(sorted(unknown))}")
     pins = collections.defaultdict(dict)
     for net, connections in layout.nets.items():
         for inst, pin in connections:
@@ -193,6 +212,11 @@ def check(args):
         for cell in cells:
             connected = pins[cell.name]
             tied = sorted(pin for pin, net in connected.items() if net == tie and pin != "L")
+            if cell.name in used:
+                outputs = [pin for pin in connected if pin in OUTPUT_PINS]
+                if tied or not outputs:
+                    untied.append(f"{cell.name}, used, has {len(tied)} inputs tied and {len(outputs)} outputs wired")
+                continue
             expected = CLUSTER_PLAN.get(cell.master, (0, 0))[1]
             if len(tied) != expected:
                 untied.append(f"{cell.name} has {len(tied)} inputs tied, {expected} planned")
@@ -202,17 +226,18 @@ def check(args):
                         untied.append(f"{cell.name}/{pin} on {connected.get(pin)}")
             elif [pin for pin in connected if pin not in tied and not (pin == "L" and connected[pin] == tie)]:
                 untied.append(f"{cell.name} drives or reads {', '.join(sorted(set(connected) - set(tied)))}")
-    report.check(not untied, "ties", f"every spare input tied low by its cluster's TIELO, clocks and scan enables live, outputs open"
+    used_note = f", and the {len(used)} used cells wired with no input tied" if used else ""
+    report.check(not untied, "ties", f"every spare input tied low by its cluster's TIELO, clocks and scan enables live, outputs open{used_note}"
                  if not untied else f"{len(untied)} faults: {'; '.join(untied[:3])}")
 
     if args.report:
-        write_report(args, clusters, centers, row, center)
+        write_report(args, clusters, centers, row, center, used)
 
     print(f"spare cells: {'PASS' if report.misses == 0 else 'FAIL'}, {len(clusters)} clusters, {len(spares)} cells, {100 * share:.2f}%")
     return 0 if report.misses == 0 else 1
 
 
-def write_report(args, clusters, centers, row, center):
+def write_report(args, clusters, centers, row, center, used):
     lines = [
         "# Spare cell clusters of dsc, generated by make views (scripts/check_spares.py) from the final layout; do not edit.",
         "# Coordinates in um from the lower-left corner of an R0 copy: cluster centers, then each cell's origin.",
@@ -226,7 +251,9 @@ def write_report(args, clusters, centers, row, center):
     for name in sorted(clusters):
         for cell in sorted(clusters[name], key=lambda cell: cell.name):
             state, x, y, orient = cell.place
-            lines.append(f"{cell.name:<24} {cell.master:<22} {x:8.3f} {y:8.3f}  {orient}")
+            lines.append(f"{cell.name:<24} {cell.master:<22} {x:8.3f} {y:8.3f}  {orient}{'  used' if cell.name in used else ''}")
+    if used:
+        lines += ["", f"Used: {len(used)} cells, marked above; the other {sum(len(cells) for cells in clusters.values()) - len(used)} stay tied."]
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"wrote {args.report}: {len(clusters)} clusters")
@@ -238,6 +265,7 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files for cell sizes (default: the kit's)")
     parser.add_argument("--report", help="write the cluster report here")
     parser.add_argument("--damage", choices=DAMAGES, help="damage the layout as read, which the check must fail")
+    parser.add_argument("--used", help="file of the spare cells that an ECO uses, one a line")
     return run_check(check, parser.parse_args())
 
 
