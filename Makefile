@@ -220,10 +220,13 @@ $(VIEW_SDCS): $(VIEWS_DIR)/dsc_%.sdc: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_view,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),sdc)
 
-# The spare cell clusters of the final layout, listed by the check that holds them to their plan
+# The spare cell clusters of the final layout, listed by the check that holds them to their plan. An
+# ECO's make passes the cells that it uses.
+SPARES_USED ?=
+spares_used = $(if $(SPARES_USED),--used $(SPARES_USED))
 $(VIEWS_DIR)/dsc_spares.txt: $(BUILD_DIR)/eco.def scripts/check_spares.py
 	@mkdir -p $(VIEWS_DIR)
-	python3 scripts/check_spares.py $< --report $@
+	python3 scripts/check_spares.py $< --report $@ $(spares_used)
 
 $(VIEWS_DIR)/dsc.gds: $(BUILD_DIR)/final.gds
 $(VIEWS_DIR)/dsc.v: $(BUILD_DIR)/eco.v
@@ -274,8 +277,9 @@ equivalence: $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.v
 	$(EQUIVALENCE) --netlist $(BUILD_DIR)/place.v --hints $(BUILD_DIR)/synth_stages --out $(BUILD_DIR)/equivalence/place $(RTL_FILES)
 
 # The same check on the netlist of the finished layout, with its clock tree, hold cells, scan chains and fill
+EQUIVALENCE_ARGS ?=
 equivalence-final: $(BUILD_DIR)/eco.v
-	$(EQUIVALENCE) --netlist $(BUILD_DIR)/eco.v --hints $(BUILD_DIR)/synth_stages --out $(BUILD_DIR)/equivalence/eco $(RTL_FILES)
+	$(EQUIVALENCE) --netlist $(BUILD_DIR)/eco.v --hints $(BUILD_DIR)/synth_stages --out $(BUILD_DIR)/equivalence/eco $(EQUIVALENCE_ARGS) $(RTL_FILES)
 
 # The same check on a copy of the placed netlist with one output inverted, which it must fail
 equivalence-bad: $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.v
@@ -317,11 +321,11 @@ SPARES_DEF ?= $(or $(wildcard $(BUILD_DIR)/eco.def),$(BUILD_DIR)/place.def)
 SPARE_DAMAGES := no-spares drop-cluster drop-kind move-cluster unfix untie
 .PHONY: check-spares check-spares-bad
 check-spares:
-	python3 scripts/check_spares.py $(SPARES_DEF)
+	python3 scripts/check_spares.py $(SPARES_DEF) $(spares_used)
 
 check-spares-bad:
 	@for damage in $(SPARE_DAMAGES); do \
-	  status=0; python3 scripts/check_spares.py $(SPARES_DEF) --damage $$damage > $(BUILD_DIR)/check_spares_$$damage.txt || status=$$?; \
+	  status=0; python3 scripts/check_spares.py $(SPARES_DEF) $(spares_used) --damage $$damage > $(BUILD_DIR)/check_spares_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-spares: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-spares: $$damage caught"; grep MISS $(BUILD_DIR)/check_spares_$$damage.txt | head -2; \
 	done
@@ -437,8 +441,9 @@ clock-ports:
 	done; \
 	[ $$failed -eq 0 ]
 
-# The whole level: layout to GDS, the sign-off command and the own checks. The sign-off command
-# stops the target on a failure that signoff/pending does not list, and so do the own checks.
+# Both levels: release 1.1 from RTL to GDS, then the release 1.2 ECO on its database, each with the
+# sign-off command and the own checks. The sign-off command stops the target on a failure that
+# signoff/pending does not list, and so do the own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -446,3 +451,8 @@ signoff:
 	$(MAKE) synth floorplan place cts route finish eco gds views
 	signoff run signoff/dsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
+	$(MAKE) halt halt-views halt-check-spares halt-check-spares-bad
+	signoff run signoff/dsc_halt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) halt-own-checks
+
+include eco/halt.mk
