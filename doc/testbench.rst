@@ -77,6 +77,16 @@ at the start of the run has acted:
 - Register reads return the values that the bench expects from the writes and
   from the outputs it has checked: ``CTRL``, ``STATUS`` with ``ACTIVE``,
   ``RUN_COUNT`` and ``OVERFLOW_COUNT``. Table reads return the model's table.
+- While ``HALT_ON_ERROR`` is set, a sequence error taken at edge n clears
+  exposure enable at edge n+1 in the bench's view, so both ready outputs must
+  be low from edge n+2. A command offered in the cycle before edge n+1 must be
+  taken there, unless the model marks it as refused. The model refuses every
+  command after the one taken at edge n+1, and every command after a run with
+  no sequence active. A refused command must never be taken, and ``ACTIVE`` is
+  not judged until the bench has polled it low.
+- ``RUN_COUNT``, written 0 before the start of a halted sequence, must equal the
+  model's count of runs taken once ``ACTIVE`` reads 0, and must still hold it
+  100 cycles later.
 - ``sts_irq`` and ``sts_active`` follow the registers five ``pclk`` edges
   after a change.
 - With ``scan_mode`` high and ``scan_en`` low, both domains run and each
@@ -113,9 +123,71 @@ at the start of the run has acted:
      - may fall only after the last beat of a tile, a change of exposure
        enable or a reset
      -
+   * - both, after a halting error taken at edge n
+     - from edge n+2
+     - ``cmd_ready`` at edge n+1 when a command is offered there that the
+       model does not mark as refused
+
+A halt counts as a change of exposure enable at edge n+1 in these rules.
+
+Meetings with a register write
+------------------------------
+
+The ``halt_meetings`` run checks each meeting of an APB write and a halting
+error at one core edge. The edge at which a write lands cannot be seen from the
+ports, so the bench measures it. With no sequence active and exposure enable
+set, it writes ``CTRL`` to clear exposure enable after an idle bridge and takes
+the last edge at which ``cmd_ready`` is high as the landing edge. The landing
+is counted in ``clk`` edges from the ``pclk`` edge at which the bridge raises
+its request, which the bench predicts from the clock times. The calibration is
+repeated at the start and at the end of the run and must give the same count.
+
+For each repetition, the bench starts the write after an idle bridge and
+releases the commands so that the halt edge n+1 falls a chosen number of edges
+from the predicted landing. The offsets run from 3 edges before to 3 edges
+after the landing (2 edges before to 2 after for the write that clears
+exposure enable). Afterwards the bench places the write from the accepted
+error's edge and the measured request edge, and checks the outcome that the
+model gives for that placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Meeting
+     - Write and error
+     - Outcome checked
+   * - ``CTRL`` write at the halt edge
+     - ``CTRL`` 0x5 written 0x3, error on a run with no sequence active
+     - ``CTRL`` reads 0x2 at the halt edge, 0x3 before or after it, and
+       ``cmd_ready`` rises again only when ``EXPOSE`` reads 1
+   * - ``HALT_ON_ERROR`` set at the halt edge
+     - ``CTRL`` 0x1 written 0x5, error on a run with no sequence active
+     - ``CTRL`` reads 0x5 at the halt edge or after it, 0x4 before it
+   * - ``STATUS`` clear at the halt edge
+     - ``SEQ_ERROR`` cleared, error on a run with the wrong tile number and
+       runs in flight
+     - ``SEQ_ERROR`` stays set at the halt edge and before it, clears after
+       it, and the sequence halts in every case
+   * - Exposure enable cleared at the halt edge
+     - ``CTRL`` 0x5 written 0x4, error on a run with the wrong tile number
+       and runs in flight
+     - the command after the error is taken when the write lands at the halt
+       edge or after it, not when it lands at the error's edge, ``ACTIVE``
+       clears, and the next sequence starts at tile 0
+
+A repetition whose request falls on a ``clk`` edge, or comes at another edge
+than predicted, is not placed and must give one of the three outcomes. The run
+fails unless every meeting was placed exactly at the halt edge at least once.
 
 Runs
 ----
+
+The checks of ``HALT_ON_ERROR`` and the runs ``halt_errors``,
+``halt_meetings`` and ``halt_reset`` belong to release 1.2. They stand in the
+release's patch of the sources, and run on the patched copy that ``make
+halt-src`` writes, with ``+cases=build/halt/src/tests/cases`` added to every
+run so that the bench reads the copy's cases.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +269,31 @@ Runs
        halves, ``STATUS`` write 1 to clear, ``IRQ_EN`` and ``sts_irq``,
        ``sts_active``, both counters run into 0xFFFFFFFF
      - the register map
+   * - ``halt_errors``
+     - ``HALT_ON_ERROR`` read back and its reset value, then with the bit set a
+       wrong tile number after 40 runs back to back, a start while active
+       followed by the last run of the tile, a wrong tile number in the second
+       tile followed by another error, and a run with no sequence followed by
+       a start, each with commands offered back to back after the error; a new
+       sequence once ``EXPOSE`` is set again; the same errors with the bit
+       clear
+     - the halt of each kind of error, exactly one command taken after it (none
+       after a run with no sequence), the runs in flight leaving with their
+       data, ``RUN_COUNT`` after the halt, release 1.1 behaviour with the bit
+       clear
+   * - ``halt_meetings``
+     - calibration of the write landing, then a ``CTRL`` write, a
+       ``HALT_ON_ERROR`` set, a ``STATUS`` clear and a clear of exposure
+       enable, each placed at offsets around the halt edge of an error
+     - the four register-write rows of the conflicting-requests table, see
+       `Meetings with a register write`_
+   * - ``halt_reset``
+     - ``rst_n`` alone 0, 2, 5, 9 and 12 cycles after the halt edge of a wrong
+       tile number, with runs in flight, and an APB write in the first
+       ``pclk`` cycle after each release; then a new sequence that halts again
+     - core reset during a halt (runs lost, ``CTRL`` with ``HALT_ON_ERROR`` and
+       ``EXPOSE`` reset, no sequence active), the first write after the
+       release ending with ``apb_pslverr`` or performed
 
 Limits of the bench
 -------------------
@@ -204,9 +301,13 @@ Limits of the bench
 The following are not checked, because the specification does not fix them or
 no test can make them happen on purpose:
 
-- The outcome of a counter write or a ``STATUS`` clear in the same cycle as a
-  count or a new error. The cycle at which an APB write lands in the core
-  cannot be seen from the ports.
+- The outcome of a counter write in the same cycle as a count, and of a
+  ``STATUS`` clear in the same cycle as an error that does not halt. The
+  cycle at which an APB write lands in the core cannot be seen from the ports.
+- That a ``STATUS`` write lands at the same edge as a ``CTRL`` write. The
+  ``halt_meetings`` run places a ``STATUS`` clear with the landing measured on
+  ``CTRL`` writes, so a register file that took ``STATUS`` writes one edge
+  apart from ``CTRL`` writes would move that meeting without failing.
 - The exact cycle at which ``cmd_ready`` or ``src_ready`` rises, beyond the
   bounds in the table above.
 - Which table state a descriptor race hits. The ``descriptors`` run starts
