@@ -172,9 +172,10 @@ check_liberty = python3 scripts/check_liberty.py $(call view_model,$(1),$(2)) --
 check_netlist = python3 scripts/check_netlist.py $(1) --corner $(3) --sdc $(VIEWS_DIR)/dsc_$(2)_$(3).sdc --spef $(VIEWS_DIR)/dsc_$(3).spef \
   --lib $(call kit_libs,$(3)) --timer "$(LAYOUT)" --expected $(NETLIST_READ_EXPECTED) --work $(VIEWS_DIR)/netlist_$(2)_$(3)$(4)
 
+NESTED_MAKE_FLAGS ?=
 views: $(VIEW_FILES) equivalence-final
 	$(check_lef)
-	$(MAKE) --no-print-directory orientation-check
+	$(MAKE) --no-print-directory $(NESTED_MAKE_FLAGS) orientation-check
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_liberty,$(mode),$(corner)) && )) true
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call check_netlist,$(VIEWS_DIR)/dsc_timing.v,$(mode),$(corner)) && )) true
 
@@ -455,4 +456,7 @@ signoff:
 	signoff run signoff/dsc_halt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) halt-own-checks
 
+# The ECO's make calls this file again on the ECO's folder, without its own targets
+ifeq ($(HALT_NESTED),)
 include eco/halt.mk
+endif

@@ -83,10 +83,12 @@ $(HALT_DIR)/eco_summary.txt $(HALT_DIR)/paths.txt &: $(HALT_DIR)/report.sum
 $(HALT_DIR)/final.gds: $(HALT_DIR)/gds.sum
 	$(KLAYOUT_PYTHON) scripts/stream_gds.py $(HALT_DIR)/eco.def $@ 2>&1 | tee $(HALT_DIR)/gds.log
 
-# The level's own targets on the ECO's folder. The stages that made it are not remade from there.
+# The level's own targets on the ECO's folder. The stages that made it are not remade from there, in
+# that make or in the ones that it calls.
 HALT_BUILT := $(addprefix $(HALT_DIR)/,eco.odb eco.def eco.v eco_SS.spef eco_FF.spef final.gds scan_chains.txt synth.v)
-halt_make = $(MAKE) --no-print-directory BUILD_DIR=$(HALT_DIR) RTL_FILES="$(HALT_RTL_FILES)" \
-  SPARES_USED=$(HALT_DIR)/used_spares.txt EQUIVALENCE_ARGS="--rename $(HALT_DIR)/register_names.txt" $(addprefix -o ,$(HALT_BUILT))
+halt_make = $(MAKE) --no-print-directory HALT_NESTED=1 BUILD_DIR=$(HALT_DIR) RTL_FILES="$(HALT_RTL_FILES)" \
+  SPARES_USED=$(HALT_DIR)/used_spares.txt EQUIVALENCE_ARGS="--rename $(HALT_DIR)/register_names.txt" \
+  NESTED_MAKE_FLAGS="$(addprefix -o ,$(HALT_BUILT))" $(addprefix -o ,$(HALT_BUILT))
 
 halt-equivalence: halt
 	$(halt_make) equivalence-final
