@@ -57,9 +57,24 @@ if {$inversions % 2 != 1} {
   error "ECO: net5992 is not the inverted core reset"
 }
 set seq_error_n [net_driven_by _4187_ {u_cmd_in.seq_error$_SDFF_PP0_} QN]
-set expose_next [net_driven_by _5894_ _6660_ Y]
+set expose_n [net_driven_by _4096_ {u_regs.expose$_SDFF_PP0_} QN]
 set ctrl_index [net_driven_by _5370_ _5983_ Y]
 set register_read [net_driven_by u_regs._0165_ u_regs._0721_ Y]
+
+# expose_next is the AO32 _6660_: write_ctrl and bit 0 of the write on A1 to A3, its complement and
+# EXPOSE on B1 and B2. The halt gates A1 and B2, so that the AO32's output net and its long run on M5
+# stay as they are.
+set expose_mux [inst_named _6660_]
+foreach {pin net} [list A1 $write_ctrl B1 $write_ctrl_n] {
+  if {[[$expose_mux findITerm $pin] getNet] ne $net} {
+    error "ECO: _6660_/$pin is not on [$net getName]"
+  }
+}
+set expose [[$expose_mux findITerm B2] getNet]
+set expose_driver [[$expose getFirstOutput] getInst]
+if {![string match INV* [[$expose_driver getMaster] getName]] || [[$expose_driver findITerm A] getNet] ne $expose_n} {
+  error "ECO: _6660_/B2 is not EXPOSE through an inverter"
+}
 
 # Read data bit 2: the flop's D comes through an inverter from the complement of the old value
 set response_flop [inst_named {u_regs.response_data[2]$_DFF_P_}]
@@ -69,16 +84,21 @@ if {![string match INV* [[$response_driver getMaster] getName]]} {
 }
 set response_old_n [[$response_driver findITerm A] getNet]
 
-# The spare cells of cluster 9, in the north band above the register and command logic
-set cluster spare_09
-set tie_net [$block findNet ${cluster}_tie_low]
-set flop [inst_named ${cluster}_sdfhx1_0]
-set halt_on_error_n [[$flop findITerm QN] getNet]
-set used {sdfhx1_0 ao22x1_0 nor2x1_0 oai21x1_0 invx2_0 nand2x1_0 aoi22x1_0 invx2_1}
-foreach kind $used {
-  [inst_named ${cluster}_$kind] setDoNotTouch 0
+# Spare cells of clusters 9 and 10, in the north band above the register and command logic: the
+# register in cluster 10, the gates on expose_next and the read data in cluster 9
+set used {
+  spare_10_sdfhx1_0 spare_10_ao22x1_0 spare_10_nor2x1_0
+  spare_09_tiehix1_0 spare_09_oai21x1_0 spare_09_aoi21x1_0 spare_09_nor2x1_0
+  spare_09_nand2x1_0 spare_09_aoi22x1_0 spare_09_invx2_1
 }
-$tie_net setDoNotTouch 0
+set tie_nets [lmap cluster {spare_09 spare_10} { $block findNet ${cluster}_tie_low }]
+foreach name $used {
+  [inst_named $name] setDoNotTouch 0
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
+set halt_on_error_n [[[inst_named spare_10_sdfhx1_0] findITerm QN] getNet]
 
 # Note every net that the patch touches, before and after
 set touched [dict create]
@@ -107,64 +127,68 @@ proc wire {inst_name pin net} {
 # gives the complement of the write mux, and the NOR2 applies the core reset.
 set halt_mux_n [new_net eco_halt_on_error_mux_n]
 set halt_next [new_net eco_halt_on_error_next]
-wire ${cluster}_ao22x1_0 A1 $write_ctrl
-wire ${cluster}_ao22x1_0 A2 $access_data2_n
-wire ${cluster}_ao22x1_0 B1 $write_ctrl_n
-wire ${cluster}_ao22x1_0 B2 $halt_on_error_n
-wire ${cluster}_ao22x1_0 Y $halt_mux_n
-wire ${cluster}_nor2x1_0 A $core_reset
-wire ${cluster}_nor2x1_0 B $halt_mux_n
-wire ${cluster}_nor2x1_0 Y $halt_next
-wire ${cluster}_sdfhx1_0 D $halt_next
+wire spare_10_ao22x1_0 A1 $write_ctrl
+wire spare_10_ao22x1_0 A2 $access_data2_n
+wire spare_10_ao22x1_0 B1 $write_ctrl_n
+wire spare_10_ao22x1_0 B2 $halt_on_error_n
+wire spare_10_ao22x1_0 Y $halt_mux_n
+wire spare_10_nor2x1_0 A $core_reset
+wire spare_10_nor2x1_0 B $halt_mux_n
+wire spare_10_nor2x1_0 Y $halt_next
+wire spare_10_sdfhx1_0 D $halt_next
 
-# Exposure enable: clear it on a sequence error while HALT_ON_ERROR is set. Every load of the old
-# expose_next moves behind the OAI21 and the inverter.
-set expose_loads {}
-foreach iterm [$expose_next getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend expose_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  }
-}
-set expose_halted_n [new_net eco_expose_next_n]
-set expose_halted [new_net eco_expose_next]
-wire ${cluster}_oai21x1_0 A1 $halt_on_error_n
-wire ${cluster}_oai21x1_0 A2 $seq_error_n
-wire ${cluster}_oai21x1_0 B $expose_next
-wire ${cluster}_oai21x1_0 Y $expose_halted_n
-wire ${cluster}_invx2_0 A $expose_halted_n
-wire ${cluster}_invx2_0 Y $expose_halted
-foreach load $expose_loads {
-  wire {*}$load $expose_halted
-}
+# Halt: a sequence error while HALT_ON_ERROR is set. The OAI21 with its third input tied high
+# gives it, and both terms of expose_next are gated with its complement: the AOI21 with both A pins
+# on the complement of write_ctrl gives write_ctrl, the NOR2 gives EXPOSE from its complement.
+set tie_high [new_net eco_tie_high]
+set halt [new_net eco_halt]
+set write_ctrl_held [new_net eco_write_ctrl_held]
+set expose_held [new_net eco_expose_held]
+wire spare_09_tiehix1_0 H $tie_high
+wire spare_09_oai21x1_0 A1 $halt_on_error_n
+wire spare_09_oai21x1_0 A2 $seq_error_n
+wire spare_09_oai21x1_0 B $tie_high
+wire spare_09_oai21x1_0 Y $halt
+wire spare_09_aoi21x1_0 A1 $write_ctrl_n
+wire spare_09_aoi21x1_0 A2 $write_ctrl_n
+wire spare_09_aoi21x1_0 B $halt
+wire spare_09_aoi21x1_0 Y $write_ctrl_held
+wire spare_09_nor2x1_0 A $expose_n
+wire spare_09_nor2x1_0 B $halt
+wire spare_09_nor2x1_0 Y $expose_held
+wire _6660_ A1 $write_ctrl_held
+wire _6660_ B2 $expose_held
 
 # Read data bit 2: OR in HALT_ON_ERROR on a register read of CTRL, ahead of the inverter that
 # drives the flop, which keeps its long wire south
 set ctrl_read_n [new_net eco_ctrl_read_n]
 set response_next [new_net eco_response_data2_next]
 set response_next_n [new_net eco_response_data2_next_n]
-wire ${cluster}_nand2x1_0 A $ctrl_index
-wire ${cluster}_nand2x1_0 B $register_read
-wire ${cluster}_nand2x1_0 Y $ctrl_read_n
-wire ${cluster}_aoi22x1_0 A1 $response_old_n
-wire ${cluster}_aoi22x1_0 A2 $ctrl_read_n
-wire ${cluster}_aoi22x1_0 B1 $response_old_n
-wire ${cluster}_aoi22x1_0 B2 $halt_on_error_n
-wire ${cluster}_aoi22x1_0 Y $response_next
-wire ${cluster}_invx2_1 A $response_next
-wire ${cluster}_invx2_1 Y $response_next_n
+wire spare_09_nand2x1_0 A $ctrl_index
+wire spare_09_nand2x1_0 B $register_read
+wire spare_09_nand2x1_0 Y $ctrl_read_n
+wire spare_09_aoi22x1_0 A1 $response_old_n
+wire spare_09_aoi22x1_0 A2 $ctrl_read_n
+wire spare_09_aoi22x1_0 B1 $response_old_n
+wire spare_09_aoi22x1_0 B2 $halt_on_error_n
+wire spare_09_aoi22x1_0 Y $response_next
+wire spare_09_invx2_1 A $response_next
+wire spare_09_invx2_1 Y $response_next_n
 wire [$response_driver getName] A $response_next_n
 
-# Keep the used cells and the tie net out of later repairs, as the unused spares are
-foreach kind $used {
-  [inst_named ${cluster}_$kind] setDoNotTouch 1
+# Keep the used cells and the tie nets out of later repairs, as the unused spares are
+foreach name $used {
+  [inst_named $name] setDoNotTouch 1
 }
-$tie_net setDoNotTouch 1
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
 # Check that no used cell keeps a tied input and that every new net has a driver and a load
-foreach kind $used {
-  foreach iterm [[inst_named ${cluster}_$kind] getITerms] {
-    if {[$iterm getNet] eq $tie_net} {
-      error "ECO: ${cluster}_$kind/[[$iterm getMTerm] getName] is still tied"
+foreach name $used {
+  foreach iterm [[inst_named $name] getITerms] {
+    if {[$iterm getNet] in $tie_nets} {
+      error "ECO: $name/[[$iterm getMTerm] getName] is still tied"
     }
   }
 }
@@ -191,7 +215,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 file mkdir $halt_dir
 write_file $halt_dir/touched_nets.txt "[join [lsort [dict keys $touched]] \n]\n"
-write_file $halt_dir/used_spares.txt "[join [lmap kind $used {string cat ${cluster}_$kind}] \n]\n"
-write_file $halt_dir/register_names.txt "${cluster}_sdfhx1_0 u_regs.halt_on_error\$_SDFFE_PP0P_\n"
+write_file $halt_dir/used_spares.txt "[join $used \n]\n"
+write_file $halt_dir/register_names.txt "spare_10_sdfhx1_0 u_regs.halt_on_error\$_SDFFE_PP0P_\n"
 puts "ECO: [llength $used] spare cells used, [dict size $touched] nets touched, $rerouted of them had wiring"
 write_def $halt_dir/patched.def

@@ -20,7 +20,7 @@ set checks {
   "sequence error into expose_next" {-through spare_09_oai21x1_0/A2}
   "HALT_ON_ERROR into expose_next" {-through spare_09_oai21x1_0/A1}
   "read data bit 2" {-to {u_regs.response_data[2]$_DFF_P_/D}}
-  "HALT_ON_ERROR register" {-to spare_09_sdfhx1_0/D}
+  "HALT_ON_ERROR register" {-to spare_10_sdfhx1_0/D}
 }
 set lines {}
 foreach {label selection} $checks {

@@ -95,20 +95,19 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "every transfer is 32 bits wide, so the byte offset is ignored; the bridge starts a transfer in its setup phase and answers only after the core's acknowledge, several cycles later, always in the access phase"
 
 # The release 1.1 final layout as make rebuilds it. No cell is added, removed, moved or resized: the
-# change uses spare cells placed in release 1.1 and new wires alone. The touched nets were routed
-# again on M1 to M4 (M1 for pin access), and the old wiring of those nets came out, which reached M5
-# through VIA45 on one of them, the old expose_next between the register and command units. V5 and
+# change uses spare cells placed in release 1.1 and new wires alone. The touched nets are routed
+# again on M2 to M4, with V1 onto the cells' M1 pins, so M1 to M4 and V1 to V3 change, and V4 and
 # every layer above stay as they were.
 [frozen]
 start = "build/dsc/eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 is a metal-only ECO on the base layers of release 1.1"
 
-# Only the nets that the patch touches are routed again: 18, listed by make halt in touched_nets.txt
+# Only the nets that the patch touches are routed again: 22, listed by make halt in touched_nets.txt
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 22
 
 # The ECO's views for chip integration, made by make halt-views from its final layout
 
