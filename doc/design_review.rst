@@ -108,3 +108,61 @@ runs are named by their ``+test`` argument, as listed in the testbench guide
      - medium
      - None needed. The interface document (*Interface of the die-shift compensator*, section Run commands) lets only the first run of tile N that matches the expected tile number announce tile N+1, and ignores the announcements of later runs. Its section Conversion to a tile adds that a region set keeps the values read at its load, so a descriptor write affects only tiles announced after it. Tile N+1 therefore uses the values read at the first announcement.
      - ``descriptors``: the descriptor rewritten after the first announcement while 600 repeats stream, 30 more repeats after it is read back, a pause before tile N+1, whose runs must show the old values, then the same place announced again, whose runs must show the new ones
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds ``HALT_ON_ERROR`` as a metal-only ECO on the release 1.1
+layout (*Interface of the die-shift compensator*, section Halt on a sequence
+error). Cases E1 to E3 were set with the change. E4 to E8 came from the design
+work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The register-map step of the ``registers`` case writes 0xFFFFFFFE to ``CTRL`` and expects 0x2. With bit 2 now read/write it reads 0x6, so the unchanged case fails on the patched RTL.
+     - low
+     - The expectation comes from the model, and the case is written again in the release's patch. It is the only existing case file that changes.
+     - ``registers`` on the patched sources; ``halt_errors``: the bit's reset value and read-back
+   * - E2
+     - A whole-block detailed route of the ECO moves neighbouring nets and clock trunks. Release 1.1 closed hold at +5.0 ps at FF, which a shift of the clock arrivals can take away, and ``clock_tree`` compares the tree's cells and sinks but not its wires.
+     - high
+     - Only the touched nets are routed, in a scratch session that holds every other net as special wiring, and their wiring is spliced into the patched layout. The ECO's configuration sets ``nets_rerouted`` to at most the 22 nets that the patch touches.
+     - ``frozen`` and ``goals`` of the ECO's sign-off; clock insertion and skew and worst hold equal to release 1.1's (``runs/eco-halt.rst``)
+   * - E3
+     - ``views/dsc_spares.txt`` is a release 1.1 view under ``rebuilt``. If the spare report marked used cells unconditionally, the release 1.1 view would change.
+     - medium
+     - The report marks used cells only when ``--used`` names them, which only the ECO's make passes. Without it the release 1.1 report is byte-identical.
+     - ``rebuilt`` of both configurations; ``make halt-check-spares-bad`` (a used cell left tied)
+   * - E4
+     - The sequence error is registered, and ``cmd_ready`` for the cycle after the erroneous command was decided at the edge that took it. A command offered in that cycle can still be taken, which a sequencer that counts on none would misread.
+     - medium
+     - The interface states it: at most one command is taken after the error, at edge n+1, and none after a run with no active sequence. Keeping the halt off the command port's input path is the reason.
+     - ``halt_errors``: commands offered back to back after each kind of error, the number taken checked exactly
+   * - E5
+     - Software that rewrites ``CTRL`` to change ``IRQ_EN`` writes ``EXPOSE`` = 1. Landing at the halt edge, such a write would undo the halt if the write won.
+     - medium
+     - The halt wins over the written ``EXPOSE`` bit, and ``IRQ_EN`` and ``HALT_ON_ERROR`` take the written values.
+     - ``halt_meetings``: a ``CTRL`` write placed at the halt edge and on both sides of it
+   * - E6
+     - The first ECO reconnected the loads of ``expose_next`` behind new gates. Each touched net is routed again whole, so the old net's run on M5 came out, and M5 and V4 would have changed too (9 masks).
+     - medium
+     - The halt gates two inputs of the AO32 that makes ``expose_next`` instead, so its output net keeps its wiring, and the reset comes from a branch of the reset tree that stays on M1 to M4. Only M1 to M4 and V1 to V3 change.
+     - ``frozen`` with V4 and every layer above listed as unchanged
+   * - E7
+     - The equivalence checker pairs registers by name, and the spare flop that holds ``HALT_ON_ERROR`` keeps its spare's name, so the project's own proof of the ECO netlist ended with no answer.
+     - low
+     - The project's equivalence script names the spare flop after the RTL register in its copy of the netlist. Sign-off's ``equiv`` and ``rtl`` pair it unaided.
+     - ``make halt-equivalence`` (run by ``make halt-views``); ``equiv`` and ``rtl`` of the ECO's sign-off
+   * - E8
+     - The ECO's make called the project's make on the ECO's folder for the views. The orientation check, which that make calls once more, did not inherit the guards on the ECO's files and started the layout flow from the floorplan in the ECO's folder.
+     - medium
+     - The guards are passed on to the nested call, and the ECO's own targets are left out of the nested make.
+     - ``make halt-views`` from an empty build folder in the record and release runs

@@ -93,8 +93,13 @@ halt_make = $(MAKE) --no-print-directory HALT_NESTED=1 BUILD_DIR=$(HALT_DIR) RTL
 halt-equivalence: halt
 	$(halt_make) equivalence-final
 
+# The guards make the ECO's files count as old, so views of an earlier ECO layout would stand: the
+# views are cleared whenever the layout is newer than the last views run
 halt-views: halt
+	@if [ ! -f $(HALT_DIR)/views/made ] || [ $(HALT_DIR)/eco.odb -nt $(HALT_DIR)/views/made ]; then \
+	  echo "halt-views: the ECO layout is newer than its views, which are made again"; rm -rf $(HALT_DIR)/views; fi
 	$(halt_make) views
+	touch $(HALT_DIR)/views/made
 
 halt-views-bad: halt
 	$(halt_make) views-bad
