@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-SOURCES = ["Makefile", "tools", "flow", "constraints", "scripts", "rtl"]
+SOURCES = ["Makefile", "eco", "tools", "flow", "constraints", "scripts", "rtl"]
 
 
 def append(path, text):
