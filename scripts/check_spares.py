@@ -195,9 +195,10 @@ def check(args):
 
     # Inputs tied low through the cluster's own tie cell, clocks and scan enables live, outputs open.
     # A cell that an ECO uses has no input tied and drives a net.
-    unknown = used - {cell.name for cells in clusters.values() for cell in cells}
-    if unknown:
-        raise CannotRun(f"used cells that are no spare cells of the layout: {', '.join(sorted(unknown))}")
+    if used:
+        unknown = used - {cell.name for cells in clusters.values() for cell in cells}
+        report.check(not unknown, "used cells", f"{len(used) - len(unknown)} of {len(used)} used cells are spare cells of the layout"
+                     f"{': missing ' + ', '.join(sorted(unknown)[:3]) if unknown else ''}")
     pins = collections.defaultdict(dict)
     for net, connections in layout.nets.items():
         for inst, pin in connections:
