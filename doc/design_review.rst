@@ -114,7 +114,7 @@ Release 1.2 change
 
 Release 1.2 adds ``HALT_ON_ERROR`` as a metal-only ECO on the release 1.1
 layout (*Interface of the die-shift compensator*, section Halt on a sequence
-error). Cases E1 to E3 were set with the change. E4 to E8 came from the design
+error). Cases E1 to E3 were set with the change. E4 to E9 came from the design
 work on it.
 
 .. list-table::
@@ -154,7 +154,7 @@ work on it.
    * - E6
      - The first ECO reconnected the loads of ``expose_next`` behind new gates. Each touched net is routed again whole, so the old net's run on M5 came out, and M5 and V4 would have changed too (9 masks).
      - medium
-     - The halt gates two inputs of the AO32 that makes ``expose_next`` instead, so its output net keeps its wiring, and the reset comes from a branch of the reset tree that stays on M1 to M4. Only M1 to M4 and V1 to V3 change.
+     - The halt gates two inputs of the AO32 that makes ``expose_next`` instead, so its output net keeps its wiring, and the reset comes from a short branch of the reset tree that stays on M1 to M4. Only M1 to M4 and V1 to V3 change.
      - ``frozen`` with V4 and every layer above listed as unchanged
    * - E7
      - The equivalence checker pairs registers by name, and the spare flop that holds ``HALT_ON_ERROR`` keeps its spare's name, so the project's own proof of the ECO netlist ended with no answer.
@@ -166,3 +166,8 @@ work on it.
      - medium
      - The guards are passed on to the nested call, and the ECO's own targets are left out of the nested make.
      - ``make halt-views`` from an empty build folder in the record and release runs
+   * - E9
+     - The router reads the held wires as plain shapes and misses end-of-line rules against their ends. A rerouted reset branch ended 26 nm from the end of a held M2 wire, which sign-off's routing check failed (Lef58SpacingEndOfLine and Lef58EolKeepOut on M2), while the router and sign-off's rule deck passed it.
+     - high
+     - A rule check of the spliced layout round the touched nets turns any marker on a touched net into a keep-out for another routing attempt. That marker lay on the branch's only pin access, so the keep-out could not be kept, and the reset is now taken from another branch of the tree, with the AND to the write mux in an AO22.
+     - ``routing`` of the ECO's sign-off; the rule check in ``make halt`` (``eco_check_drc.rpt``)

@@ -17,6 +17,28 @@ rebuilds from a clean checkout. Sign-off run 6 (commit 056e26a) judged that
 layout, and the release run of release 1.1 rebuilt it unchanged. Both are
 recorded in ``runs/``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register bit, ``HALT_ON_ERROR`` (``CTRL`` bit 2, reset
+0). While it is set, a sequence error clears exposure enable and the sequence
+ends (*Interface of the die-shift compensator*, section Halt on a sequence
+error). While it is clear, the block behaves as release 1.1 cycle for cycle,
+and ``CTRL`` reads bit 2 back as written.
+
+The change is a metal-only ECO on the release 1.1 layout. Every base layer is
+that of release 1.1, and so are the cells and their places, the clock tree, the
+pins and the outline. A chip that has release 1.1 replaces seven masks: M1,
+V1, M2, V2, M3, V3 and M4. V4 and every layer above are unchanged. The change
+is made from 10 of the 555 spare cells, in clusters 9 and 10 of the north band,
+and the other 545 stay tied.
+
+The release 1.2 views are in ``views/halt/``. Its abstract equals release
+1.1's but for the order in which it lists the pins (the supply pins come
+first), so the floorplan, the pin tracks and the orientation rules above hold
+unchanged. Take the timing models, the integration constraints, the timing
+netlist and the SPEF of release 1.2 for a chip with the new masks.
+
 Outline and placement
 ---------------------
 

@@ -55,12 +55,24 @@ $(HALT_DIR)/synth.v: $(HALT_DIR)/synth.sum
 # The layout change: spare cells rewired on the release 1.1 database, the touched nets routed in a
 # scratch session that holds every other wire, and their wiring spliced into the patched layout
 halt-layout: $(HALT_DIR)/eco.odb
+#
+# The rule check after the splice turns any marker on a touched net into a keep-out for the next
+# attempt, up to three.
+HALT_ATTEMPTS := 3
 $(HALT_DIR)/eco.odb: $(HALT_DIR)/layout.sum
 	HALT_START=$(HALT_START) HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_patch.tcl 2>&1 | tee $(HALT_DIR)/patch.log
-	HALT_DIR=$(HALT_DIR) HALT_LAYERS=$(HALT_LAYERS) $(LAYOUT) flow/halt_route.tcl 2>&1 | tee $(HALT_DIR)/route.log
-	python3 scripts/splice_def.py $(HALT_DIR)/patched.def $(HALT_DIR)/route_scratch.def $(HALT_DIR)/touched_nets.txt \
-	  --drc $(HALT_DIR)/route_drc.rpt --out $(HALT_DIR)/eco.def 2>&1 | tee $(HALT_DIR)/splice.log
-	HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_finish.tcl 2>&1 | tee $(HALT_DIR)/finish.log
+	rm -f $(HALT_DIR)/keepouts.txt
+	@for attempt in $$(seq $(HALT_ATTEMPTS)); do \
+	  echo "halt layout: routing attempt $$attempt"; \
+	  HALT_DIR=$(HALT_DIR) HALT_LAYERS=$(HALT_LAYERS) $(LAYOUT) flow/halt_route.tcl > $(HALT_DIR)/route.log 2>&1 || exit 1; \
+	  python3 scripts/splice_def.py $(HALT_DIR)/patched.def $(HALT_DIR)/route_scratch.def $(HALT_DIR)/touched_nets.txt \
+	    --drc $(HALT_DIR)/route_drc.rpt --out $(HALT_DIR)/eco.def > $(HALT_DIR)/splice.log 2>&1 || { cat $(HALT_DIR)/splice.log; exit 1; }; \
+	  cat $(HALT_DIR)/splice.log; \
+	  if HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_finish.tcl > $(HALT_DIR)/finish.log 2>&1; then \
+	    grep -E "^(ECO|Antenna)" $(HALT_DIR)/finish.log; exit 0; fi; \
+	  grep -E "^ECO|rror" $(HALT_DIR)/finish.log | tail -3; \
+	  grep -q "written to keepouts.txt" $(HALT_DIR)/finish.log || exit 1; \
+	done; echo "halt layout: rule markers remain after $(HALT_ATTEMPTS) attempts"; exit 1
 	cp $(BUILD_DIR)/scan_chains.txt $(HALT_DIR)/scan_chains.txt
 
 $(HALT_DIR)/eco.def $(HALT_DIR)/eco.v $(HALT_DIR)/used_spares.txt $(HALT_DIR)/register_names.txt $(HALT_DIR)/scan_chains.txt: $(HALT_DIR)/eco.odb ;
@@ -72,7 +84,7 @@ $(HALT_DIR)/eco_SS.spef: $(HALT_DIR)/rc.sum
 $(HALT_DIR)/eco_FF.spef: $(HALT_DIR)/eco_SS.spef ;
 
 $(HALT_DIR)/eco_summary.txt $(HALT_DIR)/paths.txt &: $(HALT_DIR)/report.sum
-	@cat $(HALT_DIR)/patch.log $(HALT_DIR)/splice.log | grep -E "^(ECO|splice):" > $(HALT_DIR)/eco_notes.txt
+	@cat $(HALT_DIR)/patch.log $(HALT_DIR)/route.log $(HALT_DIR)/splice.log $(HALT_DIR)/finish.log | grep -E "^(ECO|splice)" > $(HALT_DIR)/eco_notes.txt
 	BUILD_DIR=$(HALT_DIR) $(LAYOUT) flow/eco_report.tcl 2>&1 | tee $(HALT_DIR)/eco_report.log
 	PATHS_STAGE="release 1.1" PATHS_OUT=$(HALT_DIR)/paths_start.txt BUILD_DIR=$(BUILD_DIR) $(LAYOUT) flow/halt_paths.tcl \
 	  2>&1 | tee $(HALT_DIR)/paths_start.log

@@ -34,11 +34,11 @@ set write_ctrl [net_driven_by _5892_ _6658_ Y]
 set write_ctrl_n [net_driven_by _5893_ _6659_ Y]
 set access_data2_n [net_driven_by _0144_ {u_regs.access_data[2]$_DFF_P_} QN]
 
-# The core reset, high in reset, from the branch of the reset tree beside the register logic: its
-# wires stay on M1 to M4. Its polarity is checked back to the reset synchronizer's output.
-set core_reset [net_driven_by net5992 rebuffer5992 Y]
+# The core reset, low in reset, from a short branch of the reset tree beside the register logic whose
+# wires stay on M1 to M3. Its polarity is checked back to the reset synchronizer's output.
+set core_reset_n [net_driven_by net2586 rebuffer2586 Y]
 set inversions 0
-set net $core_reset
+set net $core_reset_n
 while {1} {
   set driver [[$net getFirstOutput] getInst]
   if {[$driver getName] eq "u_core_reset_sync.u_bypass"} {
@@ -53,8 +53,8 @@ while {1} {
   }
   set net [[$driver findITerm A] getNet]
 }
-if {$inversions % 2 != 1} {
-  error "ECO: net5992 is not the inverted core reset"
+if {$inversions % 2 != 0} {
+  error "ECO: net2586 is not the core reset"
 }
 set seq_error_n [net_driven_by _4187_ {u_cmd_in.seq_error$_SDFF_PP0_} QN]
 set expose_n [net_driven_by _4096_ {u_regs.expose$_SDFF_PP0_} QN]
@@ -87,7 +87,7 @@ set response_old_n [[$response_driver findITerm A] getNet]
 # Spare cells of clusters 9 and 10, in the north band above the register and command logic: the
 # register in cluster 10, the gates on expose_next and the read data in cluster 9
 set used {
-  spare_10_sdfhx1_0 spare_10_ao22x1_0 spare_10_nor2x1_0
+  spare_10_sdfhx1_0 spare_10_aoi22x1_0 spare_10_ao22x1_0
   spare_09_tiehix1_0 spare_09_oai21x1_0 spare_09_aoi21x1_0 spare_09_nor2x1_0
   spare_09_nand2x1_0 spare_09_aoi22x1_0 spare_09_invx2_1
 }
@@ -123,18 +123,20 @@ proc wire {inst_name pin net} {
   touch $net
 }
 
-# HALT_ON_ERROR register: the flop holds the next value and gives its complement on QN. The AO22
-# gives the complement of the write mux, and the NOR2 applies the core reset.
-set halt_mux_n [new_net eco_halt_on_error_mux_n]
+# HALT_ON_ERROR register: the flop holds the next value and gives its complement on QN. The AOI22
+# is the write mux, and the AO22 with its two halves alike ANDs it with the core reset.
+set halt_mux [new_net eco_halt_on_error_mux]
 set halt_next [new_net eco_halt_on_error_next]
-wire spare_10_ao22x1_0 A1 $write_ctrl
-wire spare_10_ao22x1_0 A2 $access_data2_n
-wire spare_10_ao22x1_0 B1 $write_ctrl_n
-wire spare_10_ao22x1_0 B2 $halt_on_error_n
-wire spare_10_ao22x1_0 Y $halt_mux_n
-wire spare_10_nor2x1_0 A $core_reset
-wire spare_10_nor2x1_0 B $halt_mux_n
-wire spare_10_nor2x1_0 Y $halt_next
+wire spare_10_aoi22x1_0 A1 $write_ctrl
+wire spare_10_aoi22x1_0 A2 $access_data2_n
+wire spare_10_aoi22x1_0 B1 $write_ctrl_n
+wire spare_10_aoi22x1_0 B2 $halt_on_error_n
+wire spare_10_aoi22x1_0 Y $halt_mux
+wire spare_10_ao22x1_0 A1 $core_reset_n
+wire spare_10_ao22x1_0 A2 $halt_mux
+wire spare_10_ao22x1_0 B1 $core_reset_n
+wire spare_10_ao22x1_0 B2 $halt_mux
+wire spare_10_ao22x1_0 Y $halt_next
 wire spare_10_sdfhx1_0 D $halt_next
 
 # Halt: a sequence error while HALT_ON_ERROR is set. The OAI21 with its third input tied high

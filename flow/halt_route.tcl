@@ -58,6 +58,20 @@ foreach net [$block getNets] {
 }
 puts "ECO routing: $held nets held as special wiring, $held_shapes shapes"
 
+# Keep the new wires out of the places where a rule check of an earlier attempt found them too
+# close to a held wire. The router reads the held wires as plain shapes and misses some end-of-line
+# rules against them.
+set keepouts 0
+if {[file exists $halt_dir/keepouts.txt]} {
+  set tech [[ord::get_db] getTech]
+  foreach line [split [string trim [read_file $halt_dir/keepouts.txt]] \n] {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+}
+puts "ECO routing: $keepouts keep-outs from earlier attempts"
+
 # Route the touched nets on the lowest layers that reach
 set layers $::env(HALT_LAYERS)
 lassign [split $layers -] bottom_layer top_layer
