@@ -393,6 +393,15 @@ x-check:
 	status=0; $(call simulate,$(CHECKS_DIR)/x-check/files.f,dsc_xcheck_tb,$(XCHECK_ARGS)) > $(CHECKS_DIR)/x-check/run.log 2>&1 || status=$$?; \
 	  python3 scripts/x_check.py $(CHECKS_DIR)/x-check/run.log --status $$status
 
+# The same four-state check on the netlist of the stage under check, with the kit's cell models
+.PHONY: x-check-netlist
+x-check-netlist: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/x-check-netlist
+	python3 scripts/gate_netlist.py $(CHECK_NETLIST) --out $(CHECKS_DIR)/x-check-netlist --bench tb/dsc_xcheck_tb.sv
+	status=0; $(call simulate_netlist,$(CHECKS_DIR)/x-check-netlist/files.f,dsc_xcheck_tb,$(XCHECK_ARGS)) \
+	  > $(CHECKS_DIR)/x-check-netlist/run.log 2>&1 || status=$$?; \
+	  python3 scripts/x_check.py $(CHECKS_DIR)/x-check-netlist/run.log --status $$status
+
 # Netlist of the stage under check, written anew on every run
 $(CHECKS_DIR)/stage.v: FORCE
 	@mkdir -p $(@D)

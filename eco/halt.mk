@@ -116,8 +116,11 @@ halt-views: halt
 halt-views-bad: halt
 	$(halt_make) views-bad
 
+# The own checks on the ECO's layout, and the four-state reset check on its netlist as well as on the
+# patched RTL
 halt-own-checks: halt
 	$(halt_make) CHECK_STAGE=eco own-checks
+	$(halt_make) CHECK_STAGE=eco x-check-netlist
 
 # Spare cells of the ECO layout: the used ones marked, and a used one left tied among the damages
 .PHONY: halt-check-spares halt-check-spares-bad
