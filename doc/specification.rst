@@ -454,6 +454,12 @@ at 0) no output or register of the design depends on it. Equivalence and the
 sign-off logic checks compare registers by name against the RTL, which has no
 spare flops, and take them as extra registers outside every compared cone.
 
+Release 1.2 uses ten spare cells of clusters 9 and 10, one of them a spare
+flop, for ``HALT_ON_ERROR``. Its ECO wires them on M1 to M4 and leaves the
+other 545 tied (*Integration notes for the die-shift compensator*, section
+Release 1.2). The flop that holds the new bit keeps its place in its scan
+chain.
+
 Power grid
 ~~~~~~~~~~
 
