@@ -39,6 +39,12 @@ first), so the floorplan, the pin tracks and the orientation rules above hold
 unchanged. Take the timing models, the integration constraints, the timing
 netlist and the SPEF of release 1.2 for a chip with the new masks.
 
+Sign-off run 7 gave SIGNOFF PASS for release 1.2 with the figures of release
+1.1 where the tables below give them: setup +49.4 ps at SS, hold +5.0 ps at
+FF, the same clock insertion and skew, static drop and power to within
+0.001 mW. The ``expose_next`` path, which the change touches, keeps +81 ps at
+SS.
+
 Outline and placement
 ---------------------
 

@@ -17,3 +17,21 @@ dsc,setup_slack_ns,0.049413
 dsc,synth_cells,44251
 dsc,timed_endpoints,31221
 dsc,wire_length_um,652034
+dsc_halt,bench_idle_end_ns,6054
+dsc_halt,bench_idle_start_ns,2054
+dsc_halt,bench_latency_cycles,10
+dsc_halt,bench_pixels_per_cycle,32
+dsc_halt,cell_area_um2,7782.53
+dsc_halt,core_area_um2,39960.9
+dsc_halt,die_area_um2,41741
+dsc_halt,excepted_endpoints,350
+dsc_halt,exceptions,15
+dsc_halt,hold_slack_ns,0.005043
+dsc_halt,latency_spread_cycles,0
+dsc_halt,max_delays_ns,16
+dsc_halt,period_ns,1
+dsc_halt,power_mw,73.2111
+dsc_halt,setup_slack_ns,0.049413
+dsc_halt,synth_cells,44483
+dsc_halt,timed_endpoints,31223
+dsc_halt,wire_length_um,652493

@@ -242,3 +242,23 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,783
      - ``release-1.1.rst``
+   * - halt-eco-a
+     - (working build)
+     - ECO routed, sign-off routing check
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 7,783
+     - ``eco-halt.rst``: reset from ``net5992``, an end-of-line fault on M2 against a held wire
+   * - signoff-run7
+     - 8fa913d
+     - sign-off of release 1.1 and of the release 1.2 ECO, PASS both
+     - +49.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,783
+     - ``signoff-run7.rst``

@@ -8,49 +8,83 @@ leaves a 128-bit port exactly 10 cycles after its command, one run per cycle.
 The block is one flat ASAP7 macro at 1.0 GHz with eight 256x128 tile SRAMs and
 a 256x64 descriptor table, configured over APB.
 
-![Floorplan of the release 1.1 layout: SRAMs named, standard cells coloured by unit, spare cell clusters in black, routing hidden (sign-off run 6)](runs/layout.png)
+![Floorplan of the release 1.1 layout, whose base layers release 1.2 keeps: SRAMs named, standard cells coloured by unit, spare cell clusters in black, routing hidden (sign-off run 6)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from sign-off run 6 (`runs/signoff-run6.rst`), which rebuilt the
-layout of commit 056e26a from a clean checkout, and from the project's own
-checks on the same layout. The release run of release 1.1 rebuilt the same
-layout (`runs/release-1.1.rst`). The last column gives release 1.0 (sign-off
-run 5, commit d3cc655). SRAM power and every figure that rests on it (power,
-IR drop) are estimates, because the SRAM models are abstracts with typical
-timing only, and sign-off counts the SRAM power twice over (below).
+Figures come from sign-off run 7 (`runs/signoff-run7.rst`), which built both
+levels of commit 8fa913d from a clean checkout: release 1.1, whose layout is
+byte for byte that of sign-off run 6 and of the release 1.1 run, and the
+release 1.2 ECO on it. The own checks ran on each layout in the same run.
+SRAM power and every figure that rests on it (power, IR drop) are estimates,
+because the SRAM models are abstracts with typical timing only, and sign-off
+counts the SRAM power twice over (below).
 
-| Target | Specification | Release 1.1 (run 6, 056e26a) | Release 1.0 (run 5) |
+| Target | Specification | Release 1.2 (run 7, `dsc_halt`) | Release 1.1 (run 7, `dsc`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +49.4 ps | +52.5 ps |
-| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +5.0 ps | +4.5 ps |
-| Scan shift | 200 MHz, both clocks | setup slack +360.9 ps, hold +5.0 ps | +459.5 ps, +4.5 ps |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 30 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +49.4 ps | +49.4 ps |
+| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +5.0 ps (+14.2 ps at SS) | +5.0 ps (+16.3 ps at SS) |
+| Scan shift | 200 MHz, both clocks | setup slack +360.9 ps, hold +5.0 ps | the same |
 | Throughput | 32 pixels per cycle | 32 | 32 |
 | Latency | 10 cycles, fixed | 10 in every run, spread 0 | the same |
 | Port budgets | 400, 500, 450 ps, APB and status 5 ns | met (sdc, constrained, slack) | met |
-| Port registers | within 30 ps of the mean arrival | port skew 12.3 ps | 11.2 ps |
-| Clock tree | (designed, see the specification) | `clk` 242.8 ps at SS, 149.5 ps at FF, skew 30.2 ps | 256.2, 159.0, 26.6 ps |
-| Size | about 50,000 placed cells, nine SRAMs | 55,188 placed cells, 555 of them spare (44,251 at synthesis) | 52,906 |
-| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.968 x 166.320 um (41,741 um2), 49.9% after layout | 250.992 x 166.320 um (41,745 um2), 49.5% |
-| Pins | on track in every allowed orientation | R0 and MY, all 575 signal pins on track and reached (orientation check) | R0 only; MY 187 pins off track |
-| Spare cells | about 1%, a cluster near every unit | 37 clusters, 555 cells, 1.01%, every unit within 40 um (70 um in the SRAM channels) | none |
-| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean | met |
-| Static IR drop | within 3% per rail | VDD 1.58%, VSS 1.44% (estimate) | 1.31%, 1.44% |
-| SLVT share | at most 35% of cells | 11.0% | 11.7% |
-| Idle power | at most 15% of full load | 10.6% (2.181 of 20.625 mW) | 9.4% (1.889 of 20.008 mW) |
-| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact | the same |
-| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% | 99.6%, 99.4%; 96.7% and 100% |
+| Port registers | within 30 ps of the mean arrival | port skew 12.2 ps | 12.3 ps |
+| Clock tree | (designed, see the specification) | `clk` 242.8 ps at SS, 149.5 ps at FF, skew 30.2 ps; the tree of release 1.1 | the same |
+| Size | about 50,000 placed cells, nine SRAMs | 55,188 placed cells, none added, moved or resized; 10 spare cells used | 55,188 placed cells, 555 of them spare (44,251 at synthesis) |
+| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.968 x 166.320 um (41,741 um2), 49.9% | the same |
+| Pins | on track in every allowed orientation | R0 and MY, all 575 signal pins on track and reached (orientation check) | the same |
+| Spare cells | about 1%, a cluster near every unit | 545 left tied in 37 clusters | 37 clusters, 555 cells, 1.01%, every unit within 40 um (70 um in the SRAM channels) |
+| Masks | (release 1.2: metal only) | 7 changed: M1 to M4, V1 to V3; base layers and V4 up those of release 1.1 | - |
+| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean; 22 nets routed again | met, DRC clean |
+| Static IR drop | within 3% per rail | VDD 1.58%, VSS 1.44% (estimate) | the same |
+| Power on the workload | (estimate) | 73.211 mW, leakage 1.965 mW | the same to 0.001 mW |
+| SLVT share | at most 35% of cells | 11.0% | 11.0% |
+| Idle power | at most 15% of full load | 10.7% (2.209 of 20.717 mW) | 10.6% (2.181 of 20.625 mW) |
+| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact, the used spare flop in its chain | 16 chains shifted bit-exact |
+| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% (12 bench runs) | 99.6%, 99.4%; 96.7% and 100% (9 runs) |
 
 ## Status
 
-The block is signed off: sign-off run 6 rebuilt commit 056e26a from a clean
-checkout with an empty build folder and gave SIGNOFF PASS in both modes at
-SS, TT and FF, and the own checks pass on the same layout. `signoff/pending`
-is empty. Release 1.1 is described below. The run table and the record of
-each run that decided something are in `runs/`.
+Release 1.2 and release 1.1 are signed off: sign-off run 7 built both from a
+clean checkout of commit 8fa913d with an empty build folder and gave SIGNOFF
+PASS for each, in both modes at SS, TT and FF, and the own checks passed on
+each layout. `signoff/pending` is empty. Release 1.2 and release 1.1 are
+described below. The run table and the record of each run that decided
+something are in `runs/`.
 
-Closed since release 1.0:
+Open in release 1.2, or not checked:
+
+- Each net that the ECO touches is routed again whole, also where it only
+  gains a load. A branch from the old wiring would have left more of M2 to M4
+  as it was; the masks that change would be the same.
+- The ECO's scratch router reads the held wires as plain shapes and misses
+  end-of-line rules against them. A rule check of the spliced layout round
+  the touched nets catches that (it caught one, on a first choice of the
+  reset branch), and turns the marker into a keep-out for another attempt;
+  a keep-out on a net's only pin access cannot be kept (`runs/eco-halt.rst`).
+- The `expose_next` path to the ready registers lost 114 ps at SS to the new
+  gate on `write_ctrl` and keeps +81 ps in the flow's timing, above the
+  block's worst of +49.4 ps. Hold at SS fell from +16.3 to +14.2 ps on a new
+  path; hold at FF, which binds, is unchanged.
+- The ECO's abstract lists the supply pins first, where release 1.1's lists
+  them last, because the ECO's database is read back from DEF. The content is
+  the same.
+- `frozen` reports one cell added although no instance was added, moved or
+  resized; the likely reading is the spare flop that the ECO brings into the
+  logic, not traced further (`runs/signoff-run7.rst`).
+- Idle power rose by 0.028 mW (10.6% to 10.7% of full load) in the own
+  checks, cause not traced.
+- One command can still be taken after the erroneous one (none after a run
+  with no active sequence), as the interface states. The bench's meetings with
+  a register write each use one kind of error, and the `STATUS` meeting is
+  placed from the `CTRL` write's measured landing (*Testbench of the
+  die-shift compensator*, Limits of the bench).
+- Sign-off run 7's own checks ran the four-state reset check on the patched
+  RTL; its run on the ECO netlist came with a later commit (745e37a) and
+  passed on the same layout in the working build.
+
+Closed since release 1.0:Closed since release 1.0:
 
 - An MY copy had 83 pins 8 nm off track; every pin is now on track in R0 and
   MY, and a check in `make views` shows it (run 6).
@@ -118,6 +152,46 @@ What stays open, or was not checked:
 The RTL is frozen at commit 700b94f (`runs/rtl-freeze.rst`) and is among the
 locked files: 44,251 cells and 6,308 um2 at synthesis, a core of
 246.67 x 162.00 um at 46% starting utilization.
+
+## Release 1.2
+
+Release 1.2 adds one register bit for the chip's firmware. With
+`HALT_ON_ERROR` (`CTRL` bit 2) set, a sequence error clears exposure enable,
+so the sequence stops at the error instead of taking every later run as a
+blank until software clears `EXPOSE` microseconds later. With the bit clear,
+the block behaves as release 1.1 cycle for cycle. The interface document
+gives the edge at which the halt acts, the one command that can still be
+taken, what `RUN_COUNT` then tells the sequencer, and each meeting with a
+register write or a reset.
+
+The change is a metal-only ECO on the release 1.1 layout, so the eight copies
+keep every base-layer mask: the cells, their places, the clock tree, the pins
+and the outline are release 1.1's, and seven masks change (M1 to M4, V1 to
+V3). The release 1.1 RTL and scripts are unchanged, and `make` still rebuilds
+the release 1.1 database. The change to the sources is a patch,
+`eco/halt.patch` (the register file, the model, the cases, the bench and its
+three new runs), which `make halt` applies to a copy in `build/halt/src`. The
+layout change is a script on the release 1.1 database: ten spare cells of two
+north-band clusters are rewired, the 22 touched nets alone are routed again
+on M2 to M4 while every other wire is held, and their wiring is spliced into
+the layout (`runs/eco-halt.rst`). `signoff/dsc_halt.toml` signs it off with
+the same limits, a `[frozen]` table on the release 1.1 database and its own
+goal of 22 rerouted nets at most. Its views are in `views/halt/`.
+
+Sign-off run 7 judged both levels from one clean clone and recorded the
+figures of `dsc_halt` beside those of `dsc` in `runs/signoff.csv`. The table
+at the top gives release 1.2 against release 1.1. The ECO's `frozen` check
+held the base layers, pins and their order, outline, ports and clock tree to
+release 1.1's, and V4 and every layer above unchanged; `equiv` and `rtl`
+proved its netlist against the patched RTL, synthesized again and as written.
+
+Release 1.1 stays buildable in two ways. On this commit, `make` builds it
+first, from the same files as at its release, and `make signoff` signs it off
+with `signoff/dsc.toml` before the ECO. At its own commit, a second worktree
+rebuilds it without the ECO:
+
+    git worktree add ../dsc-1.1 6f1806b
+    cd ../dsc-1.1 && make signoff
 
 ## Release 1.1
 
@@ -191,9 +265,10 @@ unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies (each seen to fail on a damaged input), proves the synthesized and
 placed netlists equal to the RTL, runs `signoff run --early` on the placed DEF,
 holds the placed design to the floorplan and scan targets, and holds the spare
-cells to their plan (each check also on damaged inputs). It ends with a line
-`N passed, 0 failed` and took 17 minutes on 8 cores in its last run (9 steps,
-commit 056e26a).
+cells to their plan (each check also on damaged inputs). It then builds the
+release 1.2 sources from their patch, checks their cases against the patched
+model, and runs the patched bench, coverage and mutants under
+`signoff/dsc_halt.toml`. It ends with a line `N passed, 0 failed`.
 
 | Target | What it does |
 |---|---|
@@ -203,7 +278,9 @@ commit 056e26a).
 | `make views`, `make views-bad` | the views for chip integration in `build/dsc/views/`, each read back by its check, and the orientation check of the abstract; the checks on damaged views and on the release 1.0 abstract |
 | `make check-spares`, `make check-spares-bad` | the spare cell clusters of the latest layout against their plan; the check on damaged layouts |
 | `make equivalence`, `make equivalence-final` | the synthesized and placed netlists, and the final one, proved equal to the RTL |
-| `make signoff` | the whole level to GDS, the views, the sign-off command and the own checks; stops on a failure that `signoff/pending` does not list. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
+| `make signoff` | release 1.1 to GDS, its views, the sign-off command and the own checks, then the release 1.2 ECO, its views, its sign-off and its own checks; stops on a failure that `signoff/pending` does not list. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
+| `make halt`, `make halt-views` | the release 1.2 ECO in `build/halt/`: the patched sources and their synthesis, the layout change, its extraction, timing and GDS; its views, checked as release 1.1's |
+| `make halt-check-spares`, `make halt-check-spares-bad`, `make halt-own-checks` | the spare check with the used cells marked, also on damaged layouts; the own checks on the ECO's layout |
 | `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, clock at the port registers |
 | `make pictures layout-picture` | placement, density and congestion maps, and the README's picture |
 
@@ -230,7 +307,8 @@ layout.
 | `flow/` | layout scripts by stage |
 | `tools/` | tool invocations, the synthesis and equivalence scripts, the layout tool's hook file, tool notes |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | sign-off configuration, the specification's limits, bump sites, pending items |
+| `signoff/` | sign-off configurations of release 1.1 (`dsc.toml`) and 1.2 (`dsc_halt.toml`), the specification's limits, bump sites, pending items |
+| `eco/` | release 1.2: the patch to the sources and the ECO's make targets |
 | `doc/` | specification, interface, integration notes, design review, testbench guide |
 | `runs/` | run table, run records, layout picture and report excerpts |
-| `views/` | abstract, timing models, integration constraints and spare cell report of the release layout (generated by `make views`) |
+| `views/` | abstract, timing models, integration constraints and spare cell report of release 1.1 (generated by `make views`), and of release 1.2 in `views/halt/` (`make halt-views`) |
