@@ -35,7 +35,7 @@ set write_ctrl_n [net_driven_by _5893_ _6659_ Y]
 set access_data2_n [net_driven_by _0144_ {u_regs.access_data[2]$_DFF_P_} QN]
 
 # The core reset, low in reset, from a short branch of the reset tree beside the register logic whose
-# wires stay on M1 to M3. Its polarity is checked back to the reset synchronizer's output.
+# wires stay on M1 to M4. Its polarity is checked back to the reset synchronizer's output.
 set core_reset_n [net_driven_by net2586 rebuffer2586 Y]
 set inversions 0
 set net $core_reset_n

@@ -186,9 +186,10 @@ What failed on the way
   for another routing attempt. This one lay on the branch's only pin access,
   so the keep-out was not kept (the router shorted to it), and the reset now
   comes from ``net2586``, through the AO22.
-- eqcheck ended with no answer on the ECO netlist, because it pairs
-  registers by name and the spare flop keeps its spare's name. The project's
-  equivalence script now names it after the RTL register in its copy.
+- The equivalence checker ended with no answer on the ECO netlist, because
+  it pairs registers by name and the spare flop keeps its spare's name. The
+  project's equivalence script now names it after the RTL register in its
+  copy.
 - The ECO's make, calling the project's make on the ECO's folder for the
   views, restarted the layout flow from the floorplan there, through the
   orientation check's own make call; the guards now pass on. The guards also
