@@ -54,10 +54,9 @@ $(HALT_DIR)/synth.v: $(HALT_DIR)/synth.sum
 
 # The layout change: spare cells rewired on the release 1.1 database, the touched nets routed in a
 # scratch session that holds every other wire, and their wiring spliced into the patched layout
-halt-layout: $(HALT_DIR)/eco.odb
-#
 # The rule check after the splice turns any marker on a touched net into a keep-out for the next
 # attempt, up to three.
+halt-layout: $(HALT_DIR)/eco.odb
 HALT_ATTEMPTS := 3
 $(HALT_DIR)/eco.odb: $(HALT_DIR)/layout.sum
 	HALT_START=$(HALT_START) HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_patch.tcl 2>&1 | tee $(HALT_DIR)/patch.log
