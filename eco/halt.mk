@@ -128,3 +128,9 @@ halt-check-spares: halt
 
 halt-check-spares-bad: halt
 	$(halt_make) SPARES_DEF=$(HALT_DIR)/eco.def SPARE_DAMAGES="$(SPARE_DAMAGES) used-tied" check-spares-bad
+
+# The picture of the ECO in runs/: its wires and the spare cells that it uses over the floorplan
+.PHONY: halt-picture
+halt-picture: halt
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(HALT_DIR)/eco.def runs/eco-halt.png \
+	  --nets $(HALT_DIR)/touched_nets.txt --used $(HALT_DIR)/used_spares.txt

@@ -99,6 +99,14 @@ held wiring, whose shapes lose their wire ends and patches as special wires,
 and none on a touched net. Sign-off's rule deck and routing check read the
 spliced layout.
 
+.. image:: eco-halt.png
+   :alt: Floorplan of the release 1.2 layout with the ECO's 22 nets in red and the ten used spare cells in cyan (make halt-picture)
+
+The picture (``make halt-picture``) shows the ECO's wires over the floorplan.
+Most run within 30 um of clusters 9 and 10. Bit 2 of the held write data comes
+up the channel east of the tile SRAMs from the APB side, and the read data's
+new value goes down to the inverter that drives its register.
+
 Timing of the touched paths
 ---------------------------
 

@@ -43,6 +43,37 @@ LEGEND_ROW = 6.0
 LEGEND_COLUMNS = 3
 
 
+# Wires and cells of an ECO, drawn over the floorplan when asked for
+ECO_WIRE, ECO_CELL = 0xd62728, 0x17becf
+ECO_WIRE_WIDTH = 0.6
+
+
+def net_segments(path, names):
+    """Return each listed net's routed segments as (x1, y1, x2, y2) in um, read from the DEF."""
+    text = open(path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    segments = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?;)\s*$", text[start:end], re.M | re.S):
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found = []
+        for path_text in re.split(r"\+ ROUTED|\bNEW\b", match.group(2))[1:]:
+            # Patches give their corners relative to the last point and are too small to show
+            path_text = re.sub(r"\bRECT\s*\([^)]*\)", "", path_text)
+            x = y = None
+            for point in re.findall(r"\(\s*(\S+)\s+(\S+)[^)]*\)", path_text):
+                nx = x if point[0] == "*" else int(point[0])
+                ny = y if point[1] == "*" else int(point[1])
+                if x is not None and (nx, ny) != (x, y):
+                    found.append((x / units, y / units, nx / units, ny / units))
+                x, y = nx, ny
+        segments[name] = found
+    return segments
+
+
 def sram_label(name, master, table_master):
     """Tile SRAMs by their bank, row and word position; the table SRAM as TABLE."""
     if master == table_master:
@@ -59,6 +90,8 @@ def main():
     parser.add_argument("picture", help="PNG to write")
     parser.add_argument("--width", type=int, default=1200, help="width in pixels")
     parser.add_argument("--table-sram", default="fakeram_256x64", help="master of the table SRAM")
+    parser.add_argument("--nets", help="file of nets, one a line, whose wiring an ECO made, drawn over the cells")
+    parser.add_argument("--used", help="file of the spare cells that an ECO uses, one a line")
     args = parser.parse_args()
 
     # Read the cell sizes and the layout
@@ -91,6 +124,15 @@ def main():
         else:
             unit = SPARES if part.name.startswith("spare_") else unit_of(part.name, part.master)
             boxes[group_of.get(unit, OTHER)].insert(box.to_itype(DBU))
+    used = set(open(args.used).read().split()) if args.used else set()
+    used_boxes = db.Region()
+    for part in design.components:
+        if part.name in used:
+            left, bottom, right, top = box_of(part, sizes)
+            used_boxes.insert(db.DBox(left, bottom, right, top).to_itype(DBU))
+    if len(used) != used_boxes.count():
+        print(f"floorplan-picture: FAIL, {used_boxes.count()} of the {len(used)} used cells are in {args.design}")
+        return 2
     counts = [region.count() for region in boxes]
     if sum(counts) == 0:
         print(f"floorplan-picture: FAIL, no standard cells in {args.design}")
@@ -123,6 +165,24 @@ def main():
     for (label, units, colour), region in zip(GROUPS, boxes):
         layer(colour).insert(region.sized(round(CLOSE / DBU)).sized(-round(CLOSE / DBU)))
 
+    # An ECO's wires and the spare cells that it uses, with a margin round each cell to show
+    eco_groups = []
+    if args.nets:
+        names = set(open(args.nets).read().split())
+        segments = net_segments(args.design, names)
+        if set(segments) != names or not all(segments.values()):
+            print(f"floorplan-picture: FAIL, wiring found for {sum(1 for found in segments.values() if found)} of {len(names)} nets")
+            return 2
+        wires = layer(ECO_WIRE)
+        for found in segments.values():
+            for x1, y1, x2, y2 in found:
+                wires.insert(db.DPath([db.DPoint(x1, y1), db.DPoint(x2, y2)], ECO_WIRE_WIDTH).to_itype(DBU))
+        eco_groups.append((f"ECO wires, {len(names)} nets", ECO_WIRE))
+        print(f"floorplan-picture: {sum(len(found) for found in segments.values())} wire segments of {len(names)} nets drawn")
+    if used:
+        layer(ECO_CELL).insert(used_boxes.sized(round(0.4 / DBU)))
+        eco_groups.append((f"spare cells used, {len(used)}", ECO_CELL))
+
     # SRAMs, outlined and named
     sram_shapes = layer(SRAM_FILL)
     sram_frames = layer(SRAM_FRAME, fill=False, width=2)
@@ -144,12 +204,13 @@ def main():
     # Legend below the die, in columns
     column_width = (right - left) / LEGEND_COLUMNS
     swatch = LEGEND_SIZE * 0.7 * 1.4
-    for number, (label, units, colour) in enumerate(GROUPS):
+    legend = [(label, colour) for label, units, colour in GROUPS] + eco_groups
+    for number, (label, colour) in enumerate(legend):
         x = left + (number % LEGEND_COLUMNS) * column_width
         y = bottom - MARGIN - (number // LEGEND_COLUMNS + 1) * LEGEND_ROW
         layer(colour).insert(db.DBox(x, y, x + swatch, y + swatch).to_itype(DBU))
         text(labels, label.upper(), x + swatch + 1.5, y + (swatch - LEGEND_SIZE * 0.7) / 2, LEGEND_SIZE)
-    legend_rows = -(-len(GROUPS) // LEGEND_COLUMNS)
+    legend_rows = -(-len(legend) // LEGEND_COLUMNS)
 
     # Source and die size at the right end of the last legend row
     caption = f"{os.path.basename(args.design)}, die {right - left:.2f} x {top - bottom:.2f} um".upper()
