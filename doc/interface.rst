@@ -314,6 +314,8 @@ at edge n+1, the edge at which ``SEQ_ERROR`` sets:
   ``OVERFLOW_COUNT`` and ``pix_overflow`` mark the blank runs.
 - Exposure enable stays clear until software sets it again. The next start
   command is then taken as after any end of a sequence, and tile 0 is expected.
+  Setting it again while the halted sequence still drains does not resume
+  that sequence: ``cmd_ready`` stays low until the sequence has ended.
 
 Ending a sequence
 ~~~~~~~~~~~~~~~~~

@@ -80,6 +80,9 @@ Open in release 1.2, or not checked:
   a register write each use one kind of error, and the `STATUS` meeting is
   placed from the `CTRL` write's measured landing (*Testbench of the
   die-shift compensator*, Limits of the bench).
+- Setting `EXPOSE` again while a halted sequence still drains does not
+  resume it, as in release 1.1 after any clear of exposure enable. The
+  interface states it; the bench does not drive that case.
 - Sign-off run 7's own checks ran the four-state reset check on the patched
   RTL; its run on the ECO netlist came with a later commit (745e37a) and
   passed on the same layout in the working build.
