@@ -262,3 +262,13 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,783
      - ``signoff-run7.rst``
+   * - release-1.2
+     - 23dde2f
+     - sign-off of both levels with release bars, PASS both
+     - +49.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 7,783
+     - ``release-1.2.rst``

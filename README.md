@@ -49,7 +49,10 @@ counts the SRAM power twice over (below).
 Release 1.2 and release 1.1 are signed off: sign-off run 7 built both from a
 clean checkout of commit 8fa913d with an empty build folder and gave SIGNOFF
 PASS for each, in both modes at SS, TT and FF, and the own checks passed on
-each layout. `signoff/pending` is empty. Release 1.2 and release 1.1 are
+each layout. The release run took commit 23dde2f, which carries that record,
+from an empty build folder and gave SIGNOFF PASS under the release bars for
+both, 30 checks for `dsc` and 31 for `dsc_halt`, with the same layouts
+(`runs/release-1.2.rst`). `signoff/pending` is empty. Release 1.2 and release 1.1 are
 described below. The run table and the record of each run that decided
 something are in `runs/`.
 
@@ -84,8 +87,8 @@ Open in release 1.2, or not checked:
   resume it, as in release 1.1 after any clear of exposure enable. The
   interface states it; the bench does not drive that case.
 - Sign-off run 7's own checks ran the four-state reset check on the patched
-  RTL; its run on the ECO netlist came with a later commit (745e37a) and
-  passed on the same layout in the working build.
+  RTL only; its run on the ECO netlist came with a later commit (745e37a) and
+  passed in the release run.
 
 Closed since release 1.0:Closed since release 1.0:
 
@@ -182,7 +185,9 @@ the same limits, a `[frozen]` table on the release 1.1 database and its own
 goal of 22 rerouted nets at most. Its views are in `views/halt/`.
 
 Sign-off run 7 judged both levels from one clean clone and recorded the
-figures of `dsc_halt` beside those of `dsc` in `runs/signoff.csv`. The table
+figures of `dsc_halt` beside those of `dsc` in `runs/signoff.csv`. The release
+run on the commit that carries the record passed both under the release bars,
+`record` among them, and rebuilt both layouts byte for byte. The table
 at the top gives release 1.2 against release 1.1. The ECO's `frozen` check
 held the base layers, pins and their order, outline, ports and clock tree to
 release 1.1's, and V4 and every layer above unchanged; `equiv` and `rtl`
