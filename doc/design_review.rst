@@ -169,5 +169,5 @@ work on it.
    * - E9
      - The router reads the held wires as plain shapes and misses end-of-line rules against their ends. A rerouted reset branch ended 26 nm from the end of a held M2 wire, which sign-off's routing check failed (Lef58SpacingEndOfLine and Lef58EolKeepOut on M2), while the router and sign-off's rule deck passed it.
      - high
-     - A rule check of the spliced layout round the touched nets turns any marker on a touched net into a keep-out for another routing attempt. That marker lay on the branch's only pin access, so the keep-out could not be kept, and the reset is now taken from another branch of the tree, with the AND to the write mux in an AO22.
+     - A rule check of the spliced layout within 2 um of the touched nets stops the ECO on any marker that names a touched net. That marker lay on the branch's only pin access, where a routing blockage tried in development could not be kept, so the reset is now taken from another branch of the tree, with the AND to the write mux in an AO22.
      - ``routing`` of the ECO's sign-off; the rule check in ``make halt`` (``eco_check_drc.rpt``)

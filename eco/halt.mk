@@ -53,25 +53,15 @@ $(HALT_DIR)/synth.v: $(HALT_DIR)/synth.sum
 	$(SYNTHESIZE) $(HALT_DIR) $(HALT_RTL_FILES) 2>&1 | tee $(HALT_DIR)/synth.log
 
 # The layout change: spare cells rewired on the release 1.1 database, the touched nets routed in a
-# scratch session that holds every other wire, and their wiring spliced into the patched layout
-# The rule check after the splice turns any marker on a touched net into a keep-out for the next
-# attempt, up to three.
+# scratch session that holds every other wire, their wiring spliced into the patched layout, and a
+# rule check round them
 halt-layout: $(HALT_DIR)/eco.odb
-HALT_ATTEMPTS := 3
 $(HALT_DIR)/eco.odb: $(HALT_DIR)/layout.sum
 	HALT_START=$(HALT_START) HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_patch.tcl 2>&1 | tee $(HALT_DIR)/patch.log
-	rm -f $(HALT_DIR)/keepouts.txt
-	@for attempt in $$(seq $(HALT_ATTEMPTS)); do \
-	  echo "halt layout: routing attempt $$attempt"; \
-	  HALT_DIR=$(HALT_DIR) HALT_LAYERS=$(HALT_LAYERS) $(LAYOUT) flow/halt_route.tcl > $(HALT_DIR)/route.log 2>&1 || exit 1; \
-	  python3 scripts/splice_def.py $(HALT_DIR)/patched.def $(HALT_DIR)/route_scratch.def $(HALT_DIR)/touched_nets.txt \
-	    --drc $(HALT_DIR)/route_drc.rpt --out $(HALT_DIR)/eco.def > $(HALT_DIR)/splice.log 2>&1 || { cat $(HALT_DIR)/splice.log; exit 1; }; \
-	  cat $(HALT_DIR)/splice.log; \
-	  if HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_finish.tcl > $(HALT_DIR)/finish.log 2>&1; then \
-	    grep -E "^(ECO|Antenna)" $(HALT_DIR)/finish.log; exit 0; fi; \
-	  grep -E "^ECO|rror" $(HALT_DIR)/finish.log | tail -3; \
-	  grep -q "written to keepouts.txt" $(HALT_DIR)/finish.log || exit 1; \
-	done; echo "halt layout: rule markers remain after $(HALT_ATTEMPTS) attempts"; exit 1
+	HALT_DIR=$(HALT_DIR) HALT_LAYERS=$(HALT_LAYERS) $(LAYOUT) flow/halt_route.tcl 2>&1 | tee $(HALT_DIR)/route.log
+	python3 scripts/splice_def.py $(HALT_DIR)/patched.def $(HALT_DIR)/route_scratch.def $(HALT_DIR)/touched_nets.txt \
+	  --drc $(HALT_DIR)/route_drc.rpt --out $(HALT_DIR)/eco.def 2>&1 | tee $(HALT_DIR)/splice.log
+	HALT_DIR=$(HALT_DIR) $(LAYOUT) flow/halt_finish.tcl 2>&1 | tee $(HALT_DIR)/finish.log
 	cp $(BUILD_DIR)/scan_chains.txt $(HALT_DIR)/scan_chains.txt
 
 $(HALT_DIR)/eco.def $(HALT_DIR)/eco.v $(HALT_DIR)/used_spares.txt $(HALT_DIR)/register_names.txt $(HALT_DIR)/scan_chains.txt: $(HALT_DIR)/eco.odb ;

@@ -2,11 +2,14 @@
 
 source flow/settings.tcl
 source flow/lib.tcl
+source flow/route_checks.tcl
 
 # The router moves neighbouring wires and clock trunks on a routed layout, fixed or not. In this
 # scratch session every other net becomes special wiring, which it cannot move, and only the
 # touched nets' wiring is taken from here.
 set halt_dir $::env(HALT_DIR)
+# The views without Liberty: the route that was signed off was made so, and with the libraries
+# read the router takes other tracks
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -58,20 +61,6 @@ foreach net [$block getNets] {
 }
 puts "ECO routing: $held nets held as special wiring, $held_shapes shapes"
 
-# Keep the new wires out of the places where a rule check of an earlier attempt found them too
-# close to a held wire. The router reads the held wires as plain shapes and misses some end-of-line
-# rules against them.
-set keepouts 0
-if {[file exists $halt_dir/keepouts.txt]} {
-  set tech [[ord::get_db] getTech]
-  foreach line [split [string trim [read_file $halt_dir/keepouts.txt]] \n] {
-    lassign $line layer x1 y1 x2 y2
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    incr keepouts
-  }
-}
-puts "ECO routing: $keepouts keep-outs from earlier attempts"
-
 # Route the touched nets on the lowest layers that reach
 set layers $::env(HALT_LAYERS)
 lassign [split $layers -] bottom_layer top_layer
@@ -79,6 +68,7 @@ set_routing_layers -signal $layers
 set congestion_report $halt_dir/route_congestion.rpt
 file delete $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
+check_overflow $congestion_report
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $halt_dir/route_drc.rpt -verbose 1
 

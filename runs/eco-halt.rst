@@ -190,10 +190,12 @@ What failed on the way
   scratch router missed it, since it reads the held wires as plain shapes,
   and sign-off's routing check failed it (Lef58SpacingEndOfLine and
   Lef58EolKeepOut on M2, 4 markers), while sign-off's rule deck passed it. A
-  rule check of the spliced layout now turns such a marker into a keep-out
-  for another routing attempt. This one lay on the branch's only pin access,
-  so the keep-out was not kept (the router shorted to it), and the reset now
-  comes from ``net2586``, through the AO22.
+  rule check of the spliced layout (``drt::check_drc`` within 2 um of the
+  touched nets) now stops the ECO on such a marker; it found these 3 markers
+  on the same layout. A routing blockage over the marker, tried in
+  development, lay on the branch's only pin access and the router shorted to
+  it, so the reset now comes from ``net2586``, through the AO22. The retry
+  loop with blockages was taken out again, since it never gave a clean route.
 - The equivalence checker ended with no answer on the ECO netlist, because
   it pairs registers by name and the spare flop keeps its spare's name. The
   project's equivalence script now names it after the RTL register in its

@@ -242,6 +242,16 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,783
      - ``release-1.1.rst``
+   * - halt-eco-9mask
+     - (working build)
+     - ECO routed, partial sign-off (frozen, equiv, rtl, structure pass)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 7,783
+     - ``eco-halt.rst``: loads of ``expose_next`` moved behind new gates, its M5 run rerouted, 9 masks
    * - halt-eco-a
      - (working build)
      - ECO routed, sign-off routing check

@@ -56,6 +56,10 @@ both, 30 checks for `dsc` and 31 for `dsc_halt`, with the same layouts
 described below. The run table and the record of each run that decided
 something are in `runs/`.
 
+Closed by release 1.2: the firmware's request to stop a sequence at a
+sequence error, as `HALT_ON_ERROR`, made in metal only on release 1.1's base
+layers (sign-off run 7 and the release 1.2 run).
+
 Open in release 1.2, or not checked:
 
 - Each net that the ECO touches is routed again whole, also where it only
@@ -63,9 +67,9 @@ Open in release 1.2, or not checked:
   as it was; the masks that change would be the same.
 - The ECO's scratch router reads the held wires as plain shapes and misses
   end-of-line rules against them. A rule check of the spliced layout round
-  the touched nets catches that (it caught one, on a first choice of the
-  reset branch), and turns the marker into a keep-out for another attempt;
-  a keep-out on a net's only pin access cannot be kept (`runs/eco-halt.rst`).
+  the touched nets stops the ECO on such a marker (it caught one, on a first
+  choice of the reset branch), and the fix is then a change of mapping by
+  hand (`runs/eco-halt.rst`).
 - The `expose_next` path to the ready registers lost 114 ps at SS to the new
   gate on `write_ctrl` and keeps +81 ps in the flow's timing, above the
   block's worst of +49.4 ps. Hold at SS fell from +16.3 to +14.2 ps on a new
