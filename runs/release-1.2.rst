@@ -27,6 +27,9 @@ c60fe9a5...), so every figure of ``signoff-run7.rst`` and of the README's
 table holds for this run.
 
 The commits after 23dde2f change documents, the ECO's picture and the
-floorplan script's option to draw it, a comment of the ECO's patch script and
-its rule check's report reading; a rebuild with them gave the same ECO DEF.
-No whole sign-off was run on the final head.
+floorplan script's option to draw it, a comment of the ECO's patch script,
+and the ECO's checks: the rule check after the splice now stops the ECO on a
+marker instead of retrying with blockages, and the scratch route reads its
+global-route overflow. A rebuild with them gave the same ECO DEF and views
+byte-identical to ``views/halt/``. No whole sign-off was run on the final
+head.
