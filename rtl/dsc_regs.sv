@@ -73,6 +73,8 @@ module dsc_regs (
 
   logic expose;
   logic irq_enable;
+  logic halt_on_error;
+  logic halt;
   logic overflow_flag;
   logic seq_error_flag;
   logic [31:0] run_count;
@@ -170,13 +172,18 @@ module dsc_regs (
   assign write_run_count = register_write & (register_index == 2'd2);
   assign write_overflow_count = register_write & (register_index == 2'd3);
 
-  assign expose_next = write_ctrl ? access_data[0] : expose;
+  // A sequence error clears exposure enable while HALT_ON_ERROR is set, over a
+  // CTRL write in the same cycle. The error is the command unit's registered
+  // flag, so the halt takes effect one edge after the erroneous command.
+  assign halt = halt_on_error & seq_error;
+  assign expose_next = (write_ctrl ? access_data[0] : expose) & ~halt;
 
   // Control, sticky status and interrupt
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       expose <= 1'b0;
       irq_enable <= 1'b0;
+      halt_on_error <= 1'b0;
       overflow_flag <= 1'b0;
       seq_error_flag <= 1'b0;
       irq <= 1'b0;
@@ -184,6 +191,7 @@ module dsc_regs (
       expose <= expose_next;
       if (write_ctrl) begin
         irq_enable <= access_data[1];
+        halt_on_error <= access_data[2];
       end
       overflow_flag <= (overflow_flag & ~(write_status & access_data[0])) | (pix_valid & out_unserved);
       seq_error_flag <= (seq_error_flag & ~(write_status & access_data[1])) | seq_error;
@@ -246,7 +254,7 @@ module dsc_regs (
     register_value = '0;
     if (register_space) begin
       case (register_index)
-        2'd0: register_value = {30'b0, irq_enable, expose};
+        2'd0: register_value = {29'b0, halt_on_error, irq_enable, expose};
         2'd1: register_value = {29'b0, active, seq_error_flag, overflow_flag};
         2'd2: register_value = run_count;
         default: register_value = overflow_count;
