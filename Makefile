@@ -74,7 +74,7 @@ $(BUILD_DIR)/groute_m6.txt: $(BUILD_DIR)/groute_segments.txt scripts/sram_m6_use
 .PHONY: cts
 cts: $(BUILD_DIR)/cts.odb
 
-INPUTS_cts = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl
+INPUTS_cts = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl
 
 $(BUILD_DIR)/cts.sum: $(BUILD_DIR)/place.odb
 
@@ -83,8 +83,8 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
 
 $(BUILD_DIR)/cts.def: $(BUILD_DIR)/cts.odb ;
 
-# The scan chains are stitched in the placement stage
-$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place.odb ;
+# The scan chains are stitched in the placement stage, and again along the tree
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/cts.odb ;
 
 # Routing, finishing, the ECO stage and the GDS
 .PHONY: route finish eco gds bump-sites
@@ -356,9 +356,14 @@ CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECKS_DIR)/stage.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CLOCK_CORNERS ?= SS FF
-OWN_CHECKS := utilization slvt-share x-check scan-shift idle-power clock-ports
+OWN_CHECKS := utilization slvt-share x-check scan-shift idle-power clock-ports control-slack
 KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 POWER_DIR = $(CHECKS_DIR)/idle-power
+CHECK_SPEF ?= $(BUILD_DIR)/$(CHECK_STAGE)_SS.spef
+
+# Release 1.3 targets: standard-cell power at full load and at idle, SS, in mW
+POWER_LOAD_TARGET ?= 19.4
+POWER_IDLE_TARGET ?= 1.99
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -436,7 +441,9 @@ idle-power: $(CHECK_NETLIST)
 	  || { echo "idle-power: FAIL, cannot run: the power of the workload window"; tail -5 $(POWER_DIR)/workload_power.log; exit 2; }
 	rm -f $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
 	python3 scripts/idle_power.py --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload \
-	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log
+	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log \
+	  --load-target $(POWER_LOAD_TARGET) --idle-target $(POWER_IDLE_TARGET)
+	python3 scripts/power_breakdown.py $(CHECK_DEF) --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload > $(POWER_DIR)/breakdown.txt
 
 # Clock arrival at the port registers against the mean, at each corner
 clock-ports:
@@ -450,6 +457,15 @@ clock-ports:
 	  [ $$status -eq 0 ] || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Setup slack of the control paths at SS, on the extraction of the stage under check
+CONTROL_DAMAGE ?=
+control-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; CONTROL_DB=$(CHECK_DB) CONTROL_SPEF=$(CHECK_SPEF) CONTROL_DAMAGE=$(CONTROL_DAMAGE) $(LAYOUT) scripts/control_slack.tcl \
+	  > $(CHECKS_DIR)/control-slack.log 2>&1 || status=$$?; \
+	grep "^control-slack" $(CHECKS_DIR)/control-slack.log || echo "control-slack: FAIL, no result"; \
+	exit $$status
 
 # Both levels: release 1.1 from RTL to GDS, then the release 1.2 ECO on its database, each with the
 # sign-off command and the own checks. The sign-off command stops the target on a failure that

@@ -49,9 +49,28 @@ foreach corner {slow fast} {
   }
 }
 
-# Repair setup at both corners, then hold with the HB delay cells freed
+# Stitch the chains again along the tree
+source flow/scan_restitch.tcl
+set placed_cells [expr {$placed_cells - $removed}]
+estimate_parasitics -placement
+
+# Repair setup at both corners
 repair_timing -setup
 set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
+
+# Give the datapath's slack beyond its band to power, before hold repair, which the slower cells then
+# spare. The cells ahead of the control ends keep their own, since a metal ECO lands there, and so
+# do the spare flops. RVT flops are allowed here alone.
+report_setup_bands cts_before
+set held [concat [spare_flops] [control_cells]]
+unset_dont_use $rvt_flops
+set_dont_touch $held
+set swapped [swap_thresholds $datapath_band_placed $held]
+unset_dont_touch $held
+set_dont_use $dont_use_cells
+report_setup_bands cts_after
+
+# Repair hold with the HB delay cells freed
 free_hold_cells
 repair_timing -hold
 

@@ -14,6 +14,14 @@ set_thread_count $threads
 setup_wires
 set scenes [define_routed_scenes final]
 
+# Give the datapath's slack beyond its band to power on the extracted wires, as at the clock tree
+# stage. Threshold swaps keep each footprint, so the wires stay.
+set held [concat [spare_flops] [control_cells]]
+unset_dont_use $rvt_flops
+set swapped [swap_thresholds $datapath_band_routed $held]
+set_dont_use $dont_use_cells
+report_setup_bands eco
+
 # Find what fails. Hold counts as failing below a margin of 5 ps, which a flat timing of the chip
 # can take from the block's hold.
 set hold_margin 5

@@ -304,6 +304,33 @@ proc report_clock_arrivals {scenes} {
   }
 }
 
+# Clock port behind a clock net, through buffers, inverters and clock gates
+proc clock_port_of {net} {
+  global clock_ports
+  if {[info exists clock_ports($net)]} {
+    return $clock_ports($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$port ne "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
+    if {![regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
+      error "clock net [$net getName] is driven by [[$iterm getInst] getName], a [$master getName]"
+    }
+    set port [clock_port_of [[[$iterm getInst] findITerm $input] getNet]]
+  }
+  set clock_ports($net) $port
+  return $port
+}
+
 # Read and write a whole text file
 proc read_file {path} {
   set channel [open $path]
@@ -316,4 +343,160 @@ proc write_file {path text} {
   set channel [open $path w]
   puts -nonewline $channel $text
   close $channel
+}
+
+# Ends of the control paths: registers of the control units, and the ready, APB and status outputs
+proc control_ends {} {
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    foreach unit $::control_units {
+      if {[string match $unit.* [get_full_name $pin]]} {
+        lappend ends $pin
+        break
+      }
+    }
+  }
+  concat $ends [get_ports $::control_ports]
+}
+
+# Cells ahead of the control ends, held while the datapath gives its slack to power
+proc control_cells {} {
+  set cells {}
+  foreach cell [get_fanin -to [control_ends] -only_cells -flat] {
+    if {[get_full_name $cell] ne ""} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc spare_flops {} {
+  get_cells -quiet spare_*_sdfh*
+}
+
+# Worst setup slack of the control ends and of the other ends, at the slow corner
+proc report_setup_bands {label} {
+  set control [dict create]
+  foreach pin [control_ends] {
+    dict set control [get_full_name $pin] 1
+  }
+  set control_worst 1e9
+  set datapath_worst 1e9
+  set units [dict create]
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[dict exists $control $name]} {
+      set control_worst [expr {min($control_worst, $slack)}]
+      set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "ports"}]
+      if {![dict exists $units $unit] || [dict get $units $unit] > $slack} {
+        dict set units $unit $slack
+      }
+    } else {
+      set datapath_worst [expr {min($datapath_worst, $slack)}]
+    }
+  }
+  set line [format "Setup bands %s: datapath %.1f ps, control %.1f ps (%s)" $label $datapath_worst $control_worst \
+    [join [lmap {unit slack} $units { format "%s %.1f" $unit $slack }] ", "]]
+  puts $line
+  return $line
+}
+
+# Move cells whose paths have slack beyond the band to the next higher threshold on the same
+# footprint, SLVT to LVT and then LVT to RVT, in batches from the most slack down. Cells of a batch
+# that take a path below the band go back. Clock tree cells, clock gates, spare cells and the
+# cells given as held keep theirs.
+proc swap_thresholds {band held} {
+  set block [ord::get_db_block]
+  set skip [dict create]
+  foreach cell $held {
+    dict set skip [get_full_name $cell] 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master] || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
+        [string match spare_* $name] || [dict exists $skip [string map {\\ {}} $name]]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      lappend candidates $inst
+    }
+  }
+  set swapped 0
+  foreach {from to} {SL L L R} {
+    set pass_swapped 0
+    foreach margin {80 50 30 15 5} {
+      set batch {}
+      foreach inst $candidates {
+        set master [[$inst getMaster] getName]
+        if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} {
+          continue
+        }
+        set target [get_lib_cells -quiet */${stem}${to}]
+        if {[llength $target] == 0 || [instance_slack $inst] < $band + $margin} {
+          continue
+        }
+        lappend batch [list $inst $master]
+      }
+      foreach entry $batch {
+        lassign $entry inst master
+        regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem
+        replace_cell [$inst getName] [lindex [get_lib_cells */${stem}${to}] 0]
+      }
+
+      # Take back the cells of the batch that now lie on a path below the band
+      set kept [llength $batch]
+      for {set round 0} {$round < 4} {incr round} {
+        set back {}
+        foreach entry $batch {
+          lassign $entry inst master
+          if {[[$inst getMaster] getName] ne $master && [instance_slack $inst] < $band} {
+            lappend back $entry
+          }
+        }
+        if {[llength $back] == 0} {
+          break
+        }
+        foreach entry $back {
+          lassign $entry inst master
+          replace_cell [$inst getName] [lindex [get_lib_cells */$master] 0]
+        }
+        incr kept -[llength $back]
+      }
+      incr pass_swapped $kept
+    }
+    puts "Threshold swap: $pass_swapped cells from $from to $to, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+    incr swapped $pass_swapped
+  }
+  return $swapped
+}
+
+# Worst setup slack of the paths through any pin of an instance
+proc instance_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] == 0 && [$iterm isInputSignal] == 0} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }

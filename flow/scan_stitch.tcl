@@ -5,33 +5,6 @@ set core [$block getCoreArea]
 set core_chains 15
 set apb_chain 15
 
-# Clock port behind a clock net, through buffers, inverters and clock gates
-proc clock_port_of {net} {
-  global clock_ports
-  if {[info exists clock_ports($net)]} {
-    return $clock_ports($net)
-  }
-  set port ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set port [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {$port ne "" || ![$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
-    if {![regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
-      error "clock net [$net getName] is driven by [[$iterm getInst] getName], a [$master getName]"
-    }
-    set port [clock_port_of [[[$iterm getInst] findITerm $input] getNet]]
-  }
-  set clock_ports($net) $port
-  return $port
-}
-
 # Index of a point on a Hilbert curve of 2^order by 2^order cells
 proc hilbert_index {x y order} {
   set size [expr {1 << $order}]
