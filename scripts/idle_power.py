@@ -90,6 +90,9 @@ def main():
     parser.add_argument("--workload", required=True, help="prefix of the workload run's power reports")
     parser.add_argument("--idle-log", required=True)
     parser.add_argument("--workload-log", required=True)
+    parser.add_argument("--load-target", type=float, help="most standard-cell power at full load, in mW")
+    parser.add_argument("--idle-target", type=float, help="most standard-cell power at idle, in mW")
+    parser.add_argument("--scale", type=float, default=1.0, help="damage: every cell's power times this")
     args = parser.parse_args()
 
     try:
@@ -107,6 +110,9 @@ def main():
         if tree[:1] != ["clock_tree"] or tree[1:2] not in (["built"], ["missing"]):
             raise PowerError(f"{args.idle}.stage.txt does not say whether the clock tree is built")
         load_kinds, load_cells = breakdown(args.workload)
+        for power in (idle, load):
+            for name in power:
+                power[name] *= args.scale
     except (OSError, ValueError, KeyError, PowerError) as error:
         print(f"idle-power: FAIL, cannot run: {error}")
         return 2
@@ -126,7 +132,18 @@ def main():
               f"combinational {power['Combinational']:.3f}, clock {power['Clock']:.3f}); SRAMs by their models {power['Macro']:.3f} mW, not counted")
     print("idle-power: SRAMs counted apart as planned, " + ", ".join(f"{name} {mw:.0f} mW" for name, mw in SRAM_MW.items()))
     ratio = idle["cells"] / load["cells"]
-    passed = ratio <= LIMIT
+    ratio_met = ratio <= LIMIT
+    passed = ratio_met
+    if args.scale != 1.0:
+        print(f"idle-power: damage, every cell's power times {args.scale}")
+
+    # Release targets on top of the ratio
+    for name, power, target in (("full load", load, args.load_target), ("idle", idle, args.idle_target)):
+        if target is None:
+            continue
+        met = power["cells"] <= target
+        passed = passed and met
+        print(f"idle-power: {'PASS' if met else 'MISS'}, {name} {power['cells']:.3f} mW against the release target of at most {target:.2f} mW")
     print("idle-power: idle by kind of cell: " + ", ".join(f"{kind} {mw:.3f} mW" for kind, mw in idle_kinds.most_common()))
     if not passed:
         print("idle-power: cells that burn most at idle:")
@@ -134,7 +151,7 @@ def main():
             print(f"idle-power:   {total:.4f} mW  {kind:12s}  {name}")
     if tree[1] == "missing":
         print("idle-power: note, the layout has no clock tree yet, so the tree's power, which runs at idle, is left out of both figures")
-    print(f"idle-power: {'PASS' if passed else 'MISS'}, idle {idle['cells']:.3f} mW is {100 * ratio:.1f}% of full load "
+    print(f"idle-power: {'PASS' if ratio_met else 'MISS'}, idle {idle['cells']:.3f} mW is {100 * ratio:.1f}% of full load "
           f"{load['cells']:.3f} mW (limit {100 * LIMIT:.0f}%)")
     return 0 if passed else 1
 

@@ -73,8 +73,16 @@ fi
 expect_miss idle-power python3 scripts/idle_power.py --idle "$checks/idle-power/workload" --workload "$checks/idle-power/workload" \
   --idle-log "$checks/idle-power/idle.log" --workload-log "$checks/idle-power/workload.log"
 
+# Every cell's power a tenth higher, which the ratio does not see and the release targets do
+expect_miss power-targets python3 scripts/idle_power.py --idle "$checks/idle-power/idle" --workload "$checks/idle-power/workload" \
+  --idle-log "$checks/idle-power/idle.log" --workload-log "$checks/idle-power/workload.log" \
+  --load-target "${POWER_LOAD_TARGET:-19.4}" --idle-target "${POWER_IDLE_TARGET:-1.99}" --scale 1.1
+
+# A register of the command unit given 180 ps more setup uncertainty
+expect_miss control-slack "$make_command" --no-print-directory control-slack CHECKS_DIR="$folder/control" CHECK_DB="$database" CONTROL_DAMAGE=1
+
 # One port register moved to the root of the clock
 expect_miss clock-ports "$make_command" --no-print-directory clock-ports CHECKS_DIR="$folder/clock" CHECK_DB="$database" CLOCK_CORNERS=SS CLOCK_DAMAGE=1
 
-echo "own-checks-bad: $((7 - missed)) passed, $missed failed"
+echo "own-checks-bad: $((9 - missed)) passed, $missed failed"
 [ "$missed" -eq 0 ]
