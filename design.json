@@ -65,7 +65,10 @@
       "+test=sequence_errors",
       "+test=descriptors",
       "+test=window_edges",
-      "+test=registers"
+      "+test=registers",
+      "+test=halt_errors",
+      "+test=halt_meetings",
+      "+test=halt_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,11 +183,11 @@ fails unless every meeting was placed exactly at the halt edge at least once.
 Runs
 ----
 
-The checks of ``HALT_ON_ERROR`` and the runs ``halt_errors``,
-``halt_meetings`` and ``halt_reset`` belong to release 1.2. They stand in the
-release's patch of the sources, and run on the patched copy that ``make
-halt-src`` writes, with ``+cases=build/halt/src/tests/cases`` added to every
-run so that the bench reads the copy's cases.
+``design.json`` lists the twelve runs below, and the sign-off command runs
+each of them once. The runs ``halt_errors``, ``halt_meetings`` and
+``halt_reset`` and the checks of ``HALT_ON_ERROR`` came with release 1.2. The
+bench reads its cases from ``tests/cases``, or from the folder given with
+``+cases=FOLDER``.
 
 .. list-table::
    :header-rows: 1

@@ -315,6 +315,8 @@ class Result:
         self.announces = False
         self.starts = False
         self.seq_tile = 0
+        self.halts = False
+        self.followers = 0
 
 
 class Sequencer:
@@ -330,10 +332,20 @@ class Sequencer:
         self.expected = 0
         self.announced = False
         self.sets = [None, None]
+        self.halt_on_error = False
+        self.halting = False
+        self.followers = 0
+        self.taken = 0
 
     def end_sequence(self):
         # Clearing exposure enable empties both buffers and both sets
+        halt_on_error = self.halt_on_error
         self.reset()
+        self.halt_on_error = halt_on_error
+
+    def takes_commands(self):
+        """False once a halt has taken every command that it lets through."""
+        return not self.halting or self.followers > 0
 
     def load(self, announcement, tables):
         # One region set per table state the load may see
@@ -346,6 +358,23 @@ class Sequencer:
 
     def command(self, value, tables, sources):
         """Apply one accepted command. sources maps a sequence tile index to its SourceTile."""
+        if not self.takes_commands():
+            raise RuntimeError("command applied after a halt stopped the command port")
+        if self.halting:
+            self.followers -= 1
+        result = self.apply(value, tables, sources)
+        if result.output:
+            self.taken += 1
+        if result.seq_error and self.halt_on_error and not self.halting:
+            # Exposure enable clears one edge after the error, and the command
+            # offered in between is still taken unless cmd_ready was already low
+            result.halts = True
+            result.followers = 0 if result.output and not self.active else 1
+            self.halting = True
+            self.followers = result.followers
+        return result
+
+    def apply(self, value, tables, sources):
         fields = decode_command(value)
         result = Result()
         if not fields["is_run"]:
@@ -381,3 +410,72 @@ class Sequencer:
             self.announced = False
             result.ends_tile = True
         return result
+
+
+CTRL_EXPOSE = 1
+CTRL_IRQ_EN = 2
+CTRL_HALT_ON_ERROR = 4
+CTRL_BITS = 7
+
+
+class Control:
+    """CTRL as software reads it: exposure enable, interrupt enable and halt on error."""
+
+    def __init__(self, value=0):
+        self.value = value & CTRL_BITS
+
+    def reset(self):
+        self.value = 0
+
+    def write(self, data):
+        self.value = data & CTRL_BITS
+
+    @property
+    def expose(self):
+        return bool(self.value & CTRL_EXPOSE)
+
+    @property
+    def halt_on_error(self):
+        return bool(self.value & CTRL_HALT_ON_ERROR)
+
+    def halt(self):
+        self.value &= ~CTRL_EXPOSE
+
+    def error(self):
+        """Sequence error registered at edge n; True when it clears exposure enable at edge n+1."""
+        halts = self.halt_on_error and self.expose
+        if halts:
+            self.halt()
+        return halts
+
+
+# Relation of an APB write to the edge n+1 at which an error registered at edge n halts
+BEFORE = -1
+AT = 0
+AFTER = 1
+
+
+def ctrl_write_meets_error(before, data, relation):
+    """CTRL value and halt of an error at edge n with a CTRL write landing before, at or after edge n+1.
+
+    The value of HALT_ON_ERROR held before edge n+1 decides the halt. At edge n+1 a halt clears
+    EXPOSE whatever the write gives it, while IRQ_EN and HALT_ON_ERROR take the written values.
+    """
+    control = Control(before)
+    if relation == BEFORE:
+        control.write(data)
+        halts = control.error()
+    elif relation == AT:
+        halts = control.halt_on_error and control.expose
+        control.write(data)
+        if halts:
+            control.halt()
+    else:
+        halts = control.error()
+        control.write(data)
+    return control.value, halts
+
+
+def status_clear_meets_error(relation):
+    """SEQ_ERROR after a write of 1 to it that lands before, at or after the edge at which an error sets it."""
+    return relation != AFTER

@@ -45,6 +45,17 @@ OP_WAIT_READY = 0x12
 OP_LIMIT = 0x13
 OP_NOTE = 0x14
 OP_SCAN_RESET = 0x15
+OP_CALIBRATE = 0x16
+OP_MEETING = 0x17
+OP_MEETINGS_DONE = 0x18
+
+# Core reset modes of OP_CORE_RESET
+RESET_IN_HALT = 3
+
+# Meetings of a register write and a halting error, as the bench places them
+MEETING_CTRL = 1      # CTRL write, error on a run with no sequence active
+MEETING_STATUS = 2    # STATUS write, error on a run with the wrong tile number
+MEETING_EXPOSE = 3    # CTRL write clearing EXPOSE, error on a run with the wrong tile number
 
 # Command record flags
 FLAG_OVERFLOW = 0x01
@@ -54,6 +65,7 @@ FLAG_ENDS_TILE = 0x08
 FLAG_ANNOUNCES = 0x10
 FLAG_STARTS = 0x20
 FLAG_OUTPUT = 0x40
+FLAG_REFUSED = 0x80
 
 MAX_ALTERNATIVES = 8
 UNIT_SLOPE = 1 << 20
@@ -167,9 +179,18 @@ class Scenario:
         self.sequence = 0
         self.groups = {}
         self.group_outcomes = {}
-        self.ctrl = 0
+        self.control = m.Control()
         self.flagged_runs = 0
         self.outputs = 0
+
+    @property
+    def ctrl(self):
+        return self.control.value
+
+    @ctrl.setter
+    def ctrl(self, value):
+        self.control.write(value)
+        self.sequencer.halt_on_error = self.control.halt_on_error
 
     # Script steps
 
@@ -187,7 +208,7 @@ class Scenario:
         if address >= TABLE:
             self.table.write(address, data)
         elif address & 0xFFC == CTRL:
-            self.ctrl = data & 3
+            self.ctrl = data
 
     def apb_read(self, address, expected, mask=0xFFFFFFFF):
         self.op(OP_APB_READ, b=address, c=expected & mask, d=mask)
@@ -231,7 +252,7 @@ class Scenario:
 
     def expose(self, on, irq=None):
         irq_bit = (self.ctrl >> 1) & 1 if irq is None else int(irq)
-        self.apb_write(CTRL, int(on) | (irq_bit << 1))
+        self.apb_write(CTRL, int(on) | (irq_bit << 1) | (self.ctrl & m.CTRL_HALT_ON_ERROR))
 
     # Sequences
 
@@ -268,7 +289,14 @@ class Scenario:
         self.op(OP_SRC_GO, b=len(self.beats) if count is None else count)
 
     def evaluate(self, value, gap, tables):
+        if not self.sequencer.takes_commands():
+            # Offered after a halt closed the command port, so never taken
+            record = (value << 192) | (gap << 56) | (FLAG_REFUSED << 48)
+            self.records.append(record)
+            return None
         result = self.sequencer.command(value, tables, self.sources)
+        if result.halts:
+            self.control.halt()
         flags = 0
         pixels = 0
         alt_count = 0
@@ -320,7 +348,7 @@ class Scenario:
         """Clear exposure enable with traffic still offered, then drop what was not taken."""
         if self.pending:
             raise AssertionError("commands left unreleased")
-        self.apb_write(CTRL, self.ctrl & 2)
+        self.apb_write(CTRL, self.ctrl & ~m.CTRL_EXPOSE)
         self.wait_out()
         self.op(OP_CMD_SKIP, b=len(self.records))
         self.op(OP_SRC_SKIP, b=len(self.beats))
@@ -334,10 +362,72 @@ class Scenario:
         self.wait_commands()
         self.wait_beats()
         self.wait_out()
-        self.apb_write(CTRL, self.ctrl & 2)
+        self.apb_write(CTRL, self.ctrl & ~m.CTRL_EXPOSE)
         self.op(OP_WAIT_INACTIVE)
         self.sequencer.end_sequence()
         self.new_sequence()
+
+    def halt_end(self):
+        """After a halt: let the runs in flight leave, drop what was not taken and wait for ACTIVE to clear."""
+        if self.pending:
+            raise AssertionError("commands left unreleased")
+        if self.control.expose:
+            raise AssertionError("no halt cleared exposure enable")
+        self.wait_out()
+        self.op(OP_CMD_SKIP, b=len(self.records))
+        self.op(OP_SRC_SKIP, b=len(self.beats))
+        self.op(OP_WAIT_INACTIVE)
+        self.sequencer.end_sequence()
+        self.new_sequence()
+
+    def calibrate(self, data):
+        """Time a CTRL write that clears EXPOSE from its fall of cmd_ready, with no sequence active."""
+        if not self.control.expose or self.sequencer.active or data & m.CTRL_EXPOSE:
+            raise AssertionError("calibration needs EXPOSE set, no sequence and a write that clears it")
+        self.op(OP_CALIBRATE, c=data)
+        self.ctrl = data
+
+    def meeting(self, kind, label, offset, address, data):
+        """Release the pending commands so that the error's halt edge falls near the landing of one write.
+
+        The bench sees where the write landed and checks the outcome that the model gives for it
+        (write before, at or after the halt edge), so the expectations of all three go into the step.
+        """
+        before = self.control.value
+        first_error = None
+        for position, (value, gap) in enumerate(self.pending):
+            result = self.evaluate(value, gap, [self.table])
+            if result is not None and result.seq_error and first_error is None:
+                first_error = position
+        if first_error is None:
+            raise AssertionError("a meeting needs a sequence error")
+        expectations = 0
+        for index, relation in enumerate((m.BEFORE, m.AT, m.AFTER)):
+            if kind == MEETING_CTRL:
+                value, halts = m.ctrl_write_meets_error(before, data, relation)
+                seq_error = 1
+                follower = 0
+            elif kind == MEETING_STATUS:
+                control = m.Control(before)
+                halts = control.error()
+                value = control.value
+                seq_error = int(m.status_clear_meets_error(relation))
+                follower = 1
+            else:
+                # The sequence ends once, and the command after the error is taken unless the write came first
+                value, halts = m.ctrl_write_meets_error(before, data, relation)
+                seq_error = 1
+                follower = int(relation != m.BEFORE)
+            expectations |= (value | (int(halts) << 3)) << (4 * index)
+            expectations |= seq_error << (12 + index)
+            expectations |= follower << (16 + index)
+        self.pending = []
+        self.op(OP_MEETING, a=kind | ((offset + 8) << 4) | (first_error << 8) | (label << 16),
+                b=address | (len(self.records) << 16), c=data, d=expectations)
+
+        # Leave the halt to the bench; the script ends the sequence or writes CTRL next
+        self.sequencer.halting = False
+        self.sequencer.followers = 0
 
     def race_tables(self, index, descriptor):
         """Table states that a load can see while the four words of a descriptor are rewritten."""
@@ -1420,7 +1510,7 @@ def registers(s):
     # Read and write, unused bits, aliases and unmapped addresses
     s.note("register map")
     s.apb_write(CTRL, 0xFFFFFFFE)
-    s.apb_read(CTRL, 0x2)
+    s.apb_read(CTRL, s.ctrl)
     s.apb_write(CTRL, 0)
     s.apb_read(CTRL, 0)
     s.apb_write(RUN_COUNT, 0xDEADBEEF)
@@ -1547,6 +1637,300 @@ def registers(s):
     s.end()
 
 
+def halt_place(tile_x, tile_y):
+    """Announcements of a row of tiles that alternate the priority of two regions."""
+    def announcement(t):
+        return m.Announcement(tile_x + t, tile_y, [5, 9, 13, 13] if t % 2 == 0 else [9, 5, 13, 13])
+    return announcement
+
+
+def halt_begin(s, announcement, tiles, halt=True, irq=False):
+    """Counters zeroed, exposure enable set, a start and the beats of the sequence, tile 0 ready."""
+    s.apb_write(RUN_COUNT, 0)
+    s.apb_write(OVERFLOW_COUNT, 0)
+    s.apb_write(CTRL, m.CTRL_EXPOSE | (m.CTRL_IRQ_EN if irq else 0) | (m.CTRL_HALT_ON_ERROR if halt else 0))
+    s.new_sequence()
+    base = len(s.beats)
+    s.start(announcement(0))
+    for t in range(tiles):
+        place = announcement(t)
+        s.add_tile(place.tile_x, place.tile_y, s.salt + t)
+    s.go()
+    s.src_go()
+    halt_settle(s, base + m.BEATS_PER_TILE)
+
+
+def halt_settle(s, beats):
+    # Expected tile full and its set loaded, so cmd_ready stays high through the next commands
+    s.wait_commands()
+    s.wait_beats(beats)
+    s.wait_clk(40)
+    s.wait_ready()
+
+
+def halt_runs(s, tile, count, announcement, last=False):
+    cells = random_cells(s.rng, count)
+    for k, (row, run) in enumerate(cells):
+        s.run(tile, row, run, last and k == count - 1, announcement)
+
+
+def halt_release(s):
+    """Release the commands, wait for every one that the halt lets through, and check CTRL and the counters."""
+    s.go()
+    s.wait_commands(len(s.records) - sum(1 for record in s.records if (record >> 48) & FLAG_REFUSED))
+    s.wait_out()
+    s.wait_clk(20)
+    s.apb_read(CTRL, s.ctrl)
+    s.read_status()
+    runs = s.sequencer.taken
+    s.halt_end()
+
+    # RUN_COUNT was written 0 before the start, so it holds the runs taken, and stays there
+    s.apb_read(RUN_COUNT, runs)
+    s.read_counters()
+    s.wait_clk(100)
+    s.apb_read(RUN_COUNT, runs)
+
+
+def halt_errors(s):
+    s.limit(80)
+    s.note("reset value")
+    s.apb_read(CTRL, 0)
+    s.note("read-back")
+    for value in (0x4, 0x6, 0xFFFFFFFC, 0x2, 0x0):
+        s.apb_write(CTRL, value)
+        s.apb_read(CTRL, s.ctrl)
+
+    # Register writes between the halves of a table word leave the held lower half alone
+    s.note("held half")
+    for k, value in enumerate((0x4, 0x0)):
+        address = TABLE + 8 * (40 + k)
+        s.apb_write(address, 0x13572468 + k)
+        s.apb_write(CTRL, value)
+        s.apb_write(STATUS, 0x3)
+        s.apb_write(address + 4, 0x0ACE0000 + k)
+        s.read_table(address)
+        s.read_table(address + 4)
+        s.apb_read(CTRL, s.ctrl)
+    s.note("configure")
+    s.load_table(reset_table(s, 120, 50))
+    place = halt_place(120, 50)
+
+    # Wrong tile number after a run of commands back to back: the one after it is taken, no more
+    s.note("wrong tile")
+    halt_begin(s, place, 2)
+    halt_runs(s, 0, 40, place(1))
+    s.run(5, 3, 1, False, place(1))
+    halt_runs(s, 0, 1, place(1))
+    halt_runs(s, 0, 20, place(1))
+    halt_release(s)
+
+    # Start while active; the command after it is the last run of the tile
+    s.note("start active")
+    halt_begin(s, place, 2, irq=True)
+    halt_runs(s, 0, 12, place(1))
+    s.start(place(4))
+    s.run(0, 100, 2, True, place(1))
+    halt_runs(s, 1, 10, place(2))
+    halt_release(s)
+    s.check_status_pins()
+
+    # Wrong tile in the second tile, and the command after it is an error of its own
+    s.note("wrong in tile 1")
+    halt_begin(s, place, 3)
+    halt_runs(s, 0, 30, place(1), last=True)
+    s.go()
+    halt_settle(s, len(s.beats) - m.BEATS_PER_TILE)
+    halt_runs(s, 1, 25, place(2))
+    s.run(0, 17, 4, False, place(2))
+    s.run(2, 18, 5, True, place(2))
+    halt_runs(s, 1, 8, place(2), last=True)
+    halt_release(s)
+
+    # Run with no sequence: cmd_ready is already low, so nothing is taken, not even a start
+    s.note("no sequence")
+    s.apb_write(STATUS, 0x3)
+    s.apb_write(CTRL, m.CTRL_EXPOSE | m.CTRL_HALT_ON_ERROR)
+    s.run(0, 5, 2, True, place(0))
+    s.start(place(0))
+    s.run(0, 6, 2, False, place(0))
+    s.go()
+    s.wait_commands(len(s.records) - 2)
+    s.wait_out()
+    s.wait_clk(30)
+    s.apb_read(CTRL, s.ctrl)
+    s.read_status()
+    s.halt_end()
+    s.read_counters()
+
+    # Software sets EXPOSE again and a new sequence starts at tile 0
+    s.note("after halt")
+    s.apb_write(STATUS, 0x3)
+    s.expose(True)
+    s.new_sequence()
+    s.start(place(0))
+    for t in range(3):
+        s.add_tile(place(t).tile_x, place(t).tile_y, s.salt + 5)
+        tile_commands(s, t, random_cells(s.rng, 200), place(t + 1))
+    s.go()
+    s.src_go()
+    s.finish_sequence()
+    s.read_status()
+    s.read_counters()
+
+    # HALT_ON_ERROR clear: the same errors set SEQ_ERROR and nothing else
+    s.note("halt clear")
+    halt_begin(s, place, 2, halt=False)
+    halt_runs(s, 0, 20, place(1))
+    s.run(5, 3, 1, False, place(1))
+    halt_runs(s, 0, 10, place(1))
+    s.start(place(4))
+    halt_runs(s, 0, 10, place(1), last=True)
+    s.run(0, 7, 7, True, place(2))
+    halt_runs(s, 1, 30, place(2), last=True)
+    s.go()
+    s.wait_commands()
+    s.wait_out()
+    s.apb_read(CTRL, s.ctrl)
+    s.finish_sequence()
+    s.read_status()
+    s.read_counters()
+    s.note("no sequence")
+    s.apb_write(STATUS, 0x3)
+    s.expose(True)
+    s.run(0, 5, 2, True, place(0))
+    s.new_sequence()
+    s.start(place(0))
+    s.add_tile(place(0).tile_x, place(0).tile_y, s.salt + 6)
+    halt_runs(s, 0, 50, place(1), last=True)
+    s.go()
+    s.src_go()
+    s.finish_sequence()
+    s.apb_read(CTRL, s.ctrl)
+    s.read_status()
+    s.read_counters()
+    s.end()
+
+
+def halt_meetings(s):
+    s.limit(200)
+    s.note("configure")
+    s.load_table(reset_table(s, 140, 60))
+    place = halt_place(140, 60)
+    offsets = range(-3, 4)
+
+    s.note("calibration")
+    for _ in range(3):
+        s.apb_write(CTRL, m.CTRL_EXPOSE)
+        s.calibrate(0)
+
+    # CTRL write at the halt edge: EXPOSE clears, IRQ_EN and a cleared HALT_ON_ERROR are taken
+    s.note("ctrl at halt")
+    for offset in offsets:
+        s.apb_write(CTRL, m.CTRL_EXPOSE | m.CTRL_HALT_ON_ERROR)
+        s.run(0, 9, 1, False, place(0))
+        s.meeting(MEETING_CTRL, 0, offset, CTRL, m.CTRL_EXPOSE | m.CTRL_IRQ_EN)
+        s.sequencer.end_sequence()
+        s.apb_write(CTRL, 0)
+        s.apb_write(STATUS, 0x3)
+
+    # HALT_ON_ERROR set at the halt edge does not halt on this error
+    s.note("halt set at n+1")
+    for offset in offsets:
+        s.apb_write(CTRL, m.CTRL_EXPOSE)
+        s.run(0, 9, 1, False, place(0))
+        s.meeting(MEETING_CTRL, 1, offset, CTRL, m.CTRL_EXPOSE | m.CTRL_HALT_ON_ERROR)
+        s.sequencer.end_sequence()
+        s.apb_write(CTRL, 0)
+        s.apb_write(STATUS, 0x3)
+
+    # STATUS clear of SEQ_ERROR at the halt edge, with runs in flight
+    s.note("status at halt")
+    for offset in offsets:
+        halt_begin(s, place, 1)
+        halt_runs(s, 0, 6, place(1))
+        s.run(3, 40, 2, False, place(1))
+        halt_runs(s, 0, 1, place(1))
+        halt_runs(s, 0, 4, place(1))
+        s.meeting(MEETING_STATUS, 2, offset, STATUS, 0x2)
+        s.halt_end()
+        s.read_counters()
+
+    # Exposure enable cleared by a write at the halt edge: the sequence ends once
+    s.note("clear at halt")
+    for offset in range(-2, 3):
+        halt_begin(s, place, 1)
+        halt_runs(s, 0, 6, place(1))
+        s.run(3, 40, 2, False, place(1))
+        halt_runs(s, 0, 1, place(1))
+        halt_runs(s, 0, 4, place(1))
+        s.meeting(MEETING_EXPOSE, 3, offset, CTRL, m.CTRL_HALT_ON_ERROR)
+        s.halt_end()
+        s.read_counters()
+
+    # The landing time has not moved, and every meeting happened at least once
+    s.note("calibration")
+    s.apb_write(CTRL, m.CTRL_EXPOSE)
+    s.calibrate(0)
+    s.op(OP_MEETINGS_DONE, b=0xF)
+
+    # A clean sequence after the meetings
+    s.note("clean sequence")
+    s.apb_write(STATUS, 0x3)
+    s.apb_write(CTRL, m.CTRL_EXPOSE | m.CTRL_HALT_ON_ERROR)
+    s.new_sequence()
+    s.start(place(0))
+    for t in range(2):
+        s.add_tile(place(t).tile_x, place(t).tile_y, s.salt + 9)
+        tile_commands(s, t, random_cells(s.rng, 150), place(t + 1))
+    s.go()
+    s.src_go()
+    s.finish_sequence()
+    s.read_status()
+    s.read_counters()
+    s.end()
+
+
+def halt_reset(s):
+    s.limit(60)
+    s.note("configure")
+    s.load_table(reset_table(s, 160, 70))
+    place = halt_place(160, 70)
+
+    # Core reset at several points of a halt, runs in flight, and an APB write right after
+    for k, delay in enumerate((0, 2, 5, 9, 12)):
+        s.note(f"halt reset {delay}")
+        halt_begin(s, place, 2, irq=True)
+        halt_runs(s, 0, 30, place(1))
+        error = len(s.pending) + len(s.records)
+        s.run(6, 3, 1, False, place(1))
+        halt_runs(s, 0, 1, place(1))
+        halt_runs(s, 0, 10, place(1))
+        s.go()
+        s.op(OP_CORE_RESET, a=RESET_IN_HALT | (delay << 4), b=error, d=0x00000200 + k)
+        s.op(OP_CMD_SKIP, b=len(s.records))
+        s.op(OP_SRC_SKIP, b=len(s.beats))
+        s.sequencer.reset()
+        s.control.reset()
+        s.new_sequence()
+
+        # Every register reset, HALT_ON_ERROR and EXPOSE included, and no sequence active
+        s.apb_read(CTRL, 0)
+        s.read_status()
+        s.check_status_pins()
+        s.read_counters()
+
+    # A new sequence after the last reset, which halts again
+    s.note("after reset")
+    halt_begin(s, place, 2)
+    halt_runs(s, 0, 30, place(1))
+    s.run(1, 3, 1, False, place(1))
+    halt_runs(s, 0, 1, place(1))
+    halt_runs(s, 0, 10, place(1))
+    halt_release(s)
+    s.end()
+
+
 RUNS = {
     "workload": (workload, 11),
     "idle": (idle, 12),
@@ -1557,6 +1941,9 @@ RUNS = {
     "descriptors": (build_descriptors, 17),
     "window_edges": (window_edges, 18),
     "registers": (registers, 19),
+    "halt_errors": (halt_errors, 20),
+    "halt_meetings": (halt_meetings, 21),
+    "halt_reset": (halt_reset, 22),
 }
 
 README = """\

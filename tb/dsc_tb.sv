@@ -36,6 +36,18 @@ module dsc_tb;
   localparam logic [7:0] OP_LIMIT = 8'h13;
   localparam logic [7:0] OP_NOTE = 8'h14;
   localparam logic [7:0] OP_SCAN_RESET = 8'h15;
+  localparam logic [7:0] OP_CALIBRATE = 8'h16;
+  localparam logic [7:0] OP_MEETING = 8'h17;
+  localparam logic [7:0] OP_MEETINGS_DONE = 8'h18;
+
+  // Core reset step modes
+  localparam int RESET_IN_HALT = 3;
+
+  // Meetings of a register write and a halting error
+  localparam int MEETING_CTRL = 1;
+  localparam int MEETING_STATUS = 2;
+  localparam int MEETING_EXPOSE = 3;
+  localparam int MAX_LABELS = 8;
 
   // Command record flags
   localparam int FLAG_OVERFLOW = 0;
@@ -44,6 +56,7 @@ module dsc_tb;
   localparam int FLAG_ANNOUNCES = 4;
   localparam int FLAG_STARTS = 5;
   localparam int FLAG_OUTPUT = 6;
+  localparam int FLAG_REFUSED = 7;
 
   // Register addresses
   localparam logic [11:0] CTRL = 12'h000;
@@ -65,6 +78,7 @@ module dsc_tb;
   logic [95:0] tiles [MAX_TILES];
   logic [135:0] alternatives [MAX_ALTERNATIVES];
   string test_name = "";
+  string case_folder;
   real clk_period = 1.0;
 
   // Bench state, all set before use because gate-level runs fill the rest at random
@@ -111,6 +125,24 @@ module dsc_tb;
   bit previous_cmd_ready = 1'b0;
   bit previous_src_ready = 1'b0;
   int group_mask [256];
+
+  // Halt on a sequence error as the bench expects it (2: not known)
+  int halt_enable = 0;
+  int halt_edge = -1;
+  int last_halt_edge = -100;
+  int halts = 0;
+  int accept_edge [MAX_COMMANDS];
+
+  // Landing of register writes in the core, timed from cmd_ready
+  bit ready_log [1024];
+  int ready_high_edge = -100;
+  realtime clk_edge_time = 0.0;
+  int request_cycle = 0;
+  bit request_on_edge = 1'b0;
+  int request_predicted = 0;
+  int landing_offset = -1;
+  int meeting_exact [MAX_LABELS];
+  int meeting_tries [MAX_LABELS];
 
   // Figures
   int latency_min = 1000000;
@@ -210,6 +242,8 @@ module dsc_tb;
   // Core reset seen by the bench: runs in flight are lost and registers clear
   task automatic core_reset_state();
     expose_state = 0;
+    halt_enable = 0;
+    halt_edge = -1;
     irq_enable = 1'b0;
     irq_known = 1'b1;
     active_state = 0;
@@ -307,8 +341,13 @@ module dsc_tb;
     bit allowed;
     bit required;
     bit grace_edge;
+    logic [7:0] offered_flags;
 
     cycle++;
+    clk_edge_time = $realtime;
+    ready_log[cycle % 1024] = (cmd_ready === 1'b1);
+    if (cmd_ready === 1'b1) ready_high_edge = cycle;
+    offered_flags = commands[cmd_position][55:48];
     cmd_fire = cmd_valid && (cmd_ready === 1'b1);
     src_fire = src_valid && (src_ready === 1'b1);
 
@@ -424,7 +463,16 @@ module dsc_tb;
       record = commands[cmd_position];
       flags = record[55:48];
       cmd_accepts++;
+      accept_edge[cmd_position] = cycle;
       if (judging) begin
+        if (flags[FLAG_REFUSED]) begin
+          fail($sformatf("command %0d taken after the halt had closed the command port", cmd_position));
+        end
+
+        // A halting error clears exposure enable one edge later
+        if (flags[FLAG_SEQ_ERROR] && halt_enable == 1 && expose_state == 1 && halt_edge < 0) begin
+          halt_edge = cycle + 1;
+        end
         if (flags[FLAG_OUTPUT]) begin
           pending_index.push_back(cmd_position);
           pending_edge.push_back(cycle);
@@ -468,6 +516,19 @@ module dsc_tb;
     cmd_valid <= cmd_offer;
     cmd_data <= cmd_offer ? commands[cmd_position][255:192] : '0;
 
+    // Halt edge: the command offered in the cycle before is taken, then both ports close
+    if (judging && halt_edge == cycle) begin
+      if (cmd_valid && !cmd_fire && !offered_flags[FLAG_REFUSED]) begin
+        fail("the command offered in the cycle before the halt was not taken");
+      end
+      expose_state = 0;
+      active_state = 2;
+      cmd_event_edge = cycle;
+      last_halt_edge = cycle;
+      halt_edge = -1;
+      halts++;
+    end
+
     // Beat accepted at this edge
     src_offer = src_valid;
     if (src_fire) begin
@@ -507,6 +568,10 @@ module dsc_tb;
     apb_paddr = address;
     if (write) apb_pwdata = wdata;
     @(posedge pclk);
+
+    // The bridge raises its request at this edge; a clk edge at the same instant leaves the order open
+    request_cycle = cycle;
+    request_on_edge = ($realtime - clk_edge_time < 0.001) || ($realtime - clk_edge_time > clk_period - 0.001);
     #0.1;
     if (!presetn) begin
       aborted = 1'b1;
@@ -548,6 +613,20 @@ module dsc_tb;
     end
   endtask
 
+  // Start the setup phase with the bridge idle, so that it raises its request at the next pclk edge
+  task automatic apb_idle();
+    realtime previous;
+    realtime last;
+    repeat (3) @(posedge pclk);
+    previous = $realtime;
+    @(posedge pclk);
+    last = $realtime;
+    #0.1;
+
+    // Count the clk edges up to the next pclk edge, at which the bridge raises its request
+    request_predicted = cycle + int'($floor((last + (last - previous) - clk_edge_time) / clk_period + 0.0001));
+  endtask
+
   // Register effects of a write that took effect
   task automatic track_write(input logic [11:0] address, input logic [31:0] data);
     if (address < 12'h800) begin
@@ -556,6 +635,7 @@ module dsc_tb;
           expose_state = int'(data[0]);
           irq_enable = data[1];
           irq_known = 1'b1;
+          halt_enable = int'(data[2]);
         end
         10'd1: begin
           if (data[0]) status_overflow = 1'b0;
@@ -574,6 +654,7 @@ module dsc_tb;
     bit aborted;
     apb_align();
     if (address < 12'h800 && address[11:2] == 10'd0 && data[0] != (expose_state == 1)) expose_state = 2;
+    if (address < 12'h800 && address[11:2] == 10'd0 && data[2] != (halt_enable == 1)) halt_enable = 2;
     apb_transfer(1'b1, address, data, rdata, slverr, aborted);
     if (slverr || aborted) begin
       fail($sformatf("APB write to %h ended with pslverr %b", address, slverr));
@@ -625,12 +706,27 @@ module dsc_tb;
     bit slverr;
     bit aborted;
     bit ended_early;
+    int waited;
     if (mode == 0) begin
       @(posedge clk);
       #(clk_period * 0.7);
       if (!(cmd_valid && cmd_ready && src_valid && src_ready)) begin
         fail("core reset step found no command and beat handshake to cut");
       end
+      rst_n = 1'b0;
+      repeat (40) @(posedge clk);
+    end else if (mode == RESET_IN_HALT) begin
+      // Wait for the halt of the error at command index address, then cut it delay cycles later
+      waited = 0;
+      while (!(accept_edge[address] >= 0 && last_halt_edge == accept_edge[address] + 1) && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 5000) fail($sformatf("command %0d did not halt the sequence", address));
+      repeat (delay) @(posedge clk);
+      #(clk_period * 0.7);
+      if (delay < 8 && pending_index.size() == 0) fail("no run in flight at the core reset in the halt");
+      $display("  core reset %0d cycles after the halt edge, %0d runs in flight", delay, pending_index.size());
       rst_n = 1'b0;
       repeat (40) @(posedge clk);
     end else begin
@@ -801,6 +897,180 @@ module dsc_tb;
     #0.1;
   endtask
 
+  // Time a CTRL write that clears EXPOSE: cmd_ready is last high at the edge at which it lands
+  task automatic calibrate_step(input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int start;
+    int landing;
+    bit steady;
+    wait_until("cmd_ready before the calibration write", 0, 3);
+    expose_state = 2;
+    apb_idle();
+    start = cycle;
+    apb_transfer(1'b1, CTRL, data, rdata, slverr, aborted);
+    if (slverr || aborted) fail("calibration write to CTRL ended with pslverr");
+    repeat (4) @(negedge clk);
+    landing = ready_high_edge;
+    steady = 1'b1;
+    for (int e = start; e <= landing; e++) begin
+      if (!ready_log[e % 1024]) steady = 1'b0;
+    end
+    if (request_cycle != request_predicted && !request_on_edge) begin
+      fail($sformatf("the bridge raised its request at edge %0d, not at edge %0d after an idle gap", request_cycle,
+                     request_predicted));
+    end
+    if (!steady || landing <= request_cycle || landing > cycle - 3) begin
+      fail($sformatf("cmd_ready did not stay high until the calibration write landed (request at edge %0d, last high %0d)",
+                     request_cycle, landing));
+    end else if (request_on_edge) begin
+      $display("  calibration request on a clk edge, not used");
+    end else begin
+      if (landing_offset >= 0 && landing - request_cycle != landing_offset) begin
+        fail($sformatf("a CTRL write landed %0d edges after its request, earlier %0d", landing - request_cycle,
+                       landing_offset));
+      end
+      landing_offset = landing - request_cycle;
+      $display("  CTRL write landed %0d edges after its request", landing_offset);
+    end
+    track_write(CTRL, data);
+  endtask
+
+  // A register write and a halting error near one edge. The bench releases the commands so that the
+  // error's halt edge falls offset edges after the write's expected landing, then places the write
+  // before, at or after the halt edge from the calibrated landing and checks that case's outcome.
+  task automatic meeting_step(input int kind, input int offset, input int error_offset, input int label,
+                              input logic [11:0] address, input int limit, input logic [31:0] data,
+                              input logic [31:0] expectations);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [3:0] expected;
+    bit slverr;
+    bit aborted;
+    bit known;
+    bit follower_taken;
+    int first;
+    int error_index;
+    int release_edge;
+    int landing;
+    int accepted;
+    int placed;
+    string placement;
+    if (landing_offset < 0) begin
+      fail("meeting step before a calibration");
+      return;
+    end
+    wait_until("cmd_ready before the meeting", 0, 3);
+    first = cmd_position;
+    error_index = first + error_offset;
+    if (kind != MEETING_STATUS) expose_state = 2;
+    halt_enable = (kind == MEETING_STATUS) ? halt_enable : 2;
+    apb_idle();
+    release_edge = request_predicted + landing_offset + offset - 3 - error_offset;
+    fork
+      apb_transfer(1'b1, address, data, rdata, slverr, aborted);
+      begin
+        while (cycle < release_edge) @(negedge clk);
+        if (limit > cmd_limit) cmd_limit = limit;
+      end
+    join
+    if (slverr || aborted) fail($sformatf("meeting write to %h ended with pslverr", address));
+    wait_until("the last output of the meeting", 0, 2);
+    repeat (30) @(negedge clk);
+
+    // Drop what the halt or the write left untaken
+    if (cmd_position < limit) begin
+      cmd_skip_target = limit;
+      cmd_skip_request = 1'b1;
+      @(negedge clk);
+    end
+
+    // Place the write against the halt edge
+    accepted = accept_edge[error_index];
+    landing = request_cycle + landing_offset;
+    known = !request_on_edge && request_cycle == request_predicted;
+    placed = 0;
+    if (accepted < 0) begin
+      if (kind != MEETING_EXPOSE) fail($sformatf("the error of the meeting (command %0d) was not taken", error_index));
+      placement = "before the error";
+    end else if (landing <= accepted) begin
+      placement = "before the halt edge";
+    end else if (landing == accepted + 1) begin
+      placement = "at the halt edge";
+      placed = 1;
+    end else begin
+      placement = $sformatf("%0d edges after the halt edge", landing - accepted - 1);
+      placed = 2;
+    end
+    if (!known) placement = $sformatf("not placed, request at edge %0d%s", request_cycle,
+                                      request_on_edge ? " on a clk edge" : "");
+    expected = expectations[4 * placed +: 4];
+
+    // CTRL and the halt as the ports show it
+    apb_read(CTRL, rdata);
+    if (known) begin
+      if (rdata[2:0] !== expected[2:0]) begin
+        fail($sformatf("meeting %0d, write %s: CTRL %h, expected %h", label, placement, rdata, expected[2:0]));
+      end
+    end else if (rdata[2:0] !== expectations[2:0] && rdata[2:0] !== expectations[6:4]
+                 && rdata[2:0] !== expectations[10:8]) begin
+      fail($sformatf("meeting %0d: CTRL %h fits no placement of the write", label, rdata));
+    end
+    if (kind == MEETING_CTRL && accepted >= 0 && (ready_high_edge > accepted) != rdata[0]) begin
+      fail($sformatf("meeting %0d: cmd_ready %s after the error, but EXPOSE reads %b", label,
+                     (ready_high_edge > accepted) ? "rose again" : "stayed low", rdata[0]));
+    end
+    if (kind != MEETING_CTRL && accepted >= 0) begin
+      if (ready_log[(accepted + 2) % 1024]) fail($sformatf("meeting %0d: cmd_ready high after the halt edge", label));
+      follower_taken = accept_edge[error_index + 1] >= 0;
+      if (known && follower_taken != expectations[16 + placed]) begin
+        fail($sformatf("meeting %0d, write %s: the command after the error %s taken", label, placement,
+                       follower_taken ? "was" : "was not"));
+      end
+      if (follower_taken && accept_edge[error_index + 1] != accepted + 1) begin
+        fail($sformatf("meeting %0d: the command after the error was taken at edge %0d, not %0d", label,
+                       accept_edge[error_index + 1], accepted + 1));
+      end
+    end
+
+    // SEQ_ERROR after a clear at the halt edge
+    apb_read(STATUS, status);
+    if (kind == MEETING_STATUS) begin
+      if (known && status[1] !== expectations[12 + placed]) begin
+        fail($sformatf("meeting %0d, write %s: SEQ_ERROR %b, expected %b", label, placement, status[1],
+                       expectations[12 + placed]));
+      end
+      status_seq_error = status[1];
+    end else begin
+      if (accepted >= 0 && status[1] !== 1'b1) fail($sformatf("meeting %0d: SEQ_ERROR clear after the error", label));
+      if (accepted >= 0) status_seq_error = 1'b1;
+    end
+
+    // Bench state from the case that happened
+    expose_state = int'(rdata[0]);
+    irq_enable = rdata[1];
+    irq_known = 1'b1;
+    halt_enable = int'(rdata[2]);
+    if (kind != MEETING_CTRL) active_state = 2;
+    if (label < MAX_LABELS) begin
+      meeting_tries[label]++;
+      if (known && placed == 1) meeting_exact[label]++;
+    end
+    $display("  meeting %0d offset %0d: write at edge %0d, error taken at edge %0d, write %s", label, offset, landing,
+             accepted, placement);
+  endtask
+
+  task automatic meetings_done(input logic [31:0] mask);
+    for (int label = 0; label < MAX_LABELS; label++) begin
+      if (mask[label]) begin
+        $display("  meeting %0d: %0d of %0d repetitions at the halt edge", label, meeting_exact[label],
+                 meeting_tries[label]);
+        if (meeting_exact[label] == 0) fail($sformatf("meeting %0d never met the halt edge exactly", label));
+      end
+    end
+  endtask
+
   task automatic wait_inactive();
     logic [31:0] data;
     int polls;
@@ -926,6 +1196,12 @@ module dsc_tb;
     for (int k = 0; k < MAX_TILES; k++) tiles[k] = '0;
     for (int k = 0; k < MAX_ALTERNATIVES; k++) alternatives[k] = '0;
     for (int g = 0; g < 256; g++) group_mask[g] = 32'hFF;
+    for (int k = 0; k < MAX_COMMANDS; k++) accept_edge[k] = -1;
+    for (int k = 0; k < 1024; k++) ready_log[k] = 1'b0;
+    for (int k = 0; k < MAX_LABELS; k++) begin
+      meeting_exact[k] = 0;
+      meeting_tries[k] = 0;
+    end
     pending_index.delete();
     pending_edge.delete();
     clear_sequence();
@@ -936,12 +1212,17 @@ module dsc_tb;
       $finish;
       forever @(negedge clk);
     end
-    $readmemh({"tests/cases/", test_name, "/script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, "/commands.hex"}, commands);
-    $readmemh({"tests/cases/", test_name, "/tiles.hex"}, tiles);
-    $readmemh({"tests/cases/", test_name, "/alternatives.hex"}, alternatives);
+
+    // Read the cases from +cases=FOLDER when a patched copy of the sources runs from the project's root
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    $readmemh({case_folder, "/", test_name, "/script.hex"}, script);
+    $readmemh({case_folder, "/", test_name, "/commands.hex"}, commands);
+    $readmemh({case_folder, "/", test_name, "/tiles.hex"}, tiles);
+    $readmemh({case_folder, "/", test_name, "/alternatives.hex"}, alternatives);
     if (script[0][127:120] != OP_LIMIT) begin
-      $display("ERROR: tests/cases/%s/script.hex is missing or does not start with a time limit", test_name);
+      $display("ERROR: %s/%s/script.hex is missing or does not start with a time limit", case_folder, test_name);
       $display("BENCH FAIL");
       stopping = 1'b1;
       $finish;
@@ -1016,6 +1297,10 @@ module dsc_tb;
         OP_CORE_RESET: core_reset_step(int'(a[3:0]), int'(a[11:4]), b[11:0], c, d);
         OP_APB_RESET: apb_reset_step(int'(a[3:0]), int'(a[11:4]), b[11:0], c, d);
         OP_SCAN_RESET: scan_reset_step(c);
+        OP_CALIBRATE: calibrate_step(c);
+        OP_MEETING: meeting_step(int'(a[3:0]), int'(a[7:4]) - 8, int'(a[15:8]), int'(a[23:16]), b[11:0],
+                                 int'(b[31:16]), c, d);
+        OP_MEETINGS_DONE: meetings_done(b);
         OP_WAIT_READY: wait_until("cmd_ready", 0, 3);
         OP_LIMIT: watchdog_ns = longint'(b) * 1000;
         OP_NOTE: if (!stopping) $display("step %0d at %0t ps: %s", pc, $realtime, step_text(step));
