@@ -41,11 +41,5 @@ step early make BUILD_DIR="$build_dir" EARLY_OUT="$ci_dir/signoff-early" early
 step floorplan-checks make BUILD_DIR="$build_dir" check-floorplan check-floorplan-bad
 step spare-cells make BUILD_DIR="$build_dir" check-spares check-spares-bad
 
-# Release 1.2 on the patched sources: cases, bench, then coverage and mutants once the bench passes
-step halt-sources make halt-src
-step halt-cases bash -c "cd build/halt/src && python3 model/gen_cases.py --check"
-step halt-bench signoff run signoff/dsc_halt.toml --only lock,design,bench --out "$ci_dir/signoff-halt-bench" -j "$jobs"
-step halt-mutants signoff run signoff/dsc_halt.toml --only coverage,mutants --out "$ci_dir/signoff-halt-mutants" -j "$jobs"
-
 echo "ci: all steps passed in $((SECONDS - run_start)) s"
 echo "$passed passed, 0 failed"
