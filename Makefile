@@ -451,9 +451,9 @@ clock-ports:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Both levels: release 1.1 from RTL to GDS, then the release 1.2 ECO on its database, each with the
-# sign-off command and the own checks. The sign-off command stops the target on a failure that
-# signoff/pending does not list, and so do the own checks.
+# The design from RTL to GDS with its views, then the sign-off command and the own checks. The
+# sign-off command stops the target on a failure that the pending list does not hold, and so do the
+# own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -461,11 +461,3 @@ signoff:
 	$(MAKE) synth floorplan place cts route finish eco gds views
 	signoff run signoff/dsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
-	$(MAKE) halt halt-views halt-check-spares halt-check-spares-bad
-	signoff run signoff/dsc_halt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) halt-own-checks
-
-# The ECO's make calls this file again on the ECO's folder, without its own targets
-ifeq ($(HALT_NESTED),)
-include eco/halt.mk
-endif
