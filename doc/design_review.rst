@@ -115,7 +115,10 @@ Release 1.2 change
 Release 1.2 adds ``HALT_ON_ERROR`` as a metal-only ECO on the release 1.1
 layout (*Interface of the die-shift compensator*, section Halt on a sequence
 error). Cases E1 to E3 were set with the change. E4 to E9 came from the design
-work on it.
+work on it. The ECO's make targets and sign-off configuration named below are
+kept at commit 03febcc, where the release 1.2 run used them. From release 1.3
+on, the change is in the project's own sources, and the bench runs named below
+run on them.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +133,7 @@ work on it.
      - The register-map step of the ``registers`` case writes 0xFFFFFFFE to ``CTRL`` and expects 0x2. With bit 2 now read/write it reads 0x6, so the unchanged case fails on the patched RTL.
      - low
      - The expectation comes from the model, and the case is written again in the release's patch. It is the only existing case file that changes.
-     - ``registers`` on the patched sources; ``halt_errors``: the bit's reset value and read-back
+     - ``registers``; ``halt_errors``: the bit's reset value and read-back
    * - E2
      - A whole-block detailed route of the ECO moves neighbouring nets and clock trunks. Release 1.1 closed hold at +5.0 ps at FF, which a shift of the clock arrivals can take away, and ``clock_tree`` compares the tree's cells and sinks but not its wires.
      - high

@@ -33,11 +33,12 @@ V1, M2, V2, M3, V3 and M4. V4 and every layer above are unchanged. The change
 is made from 10 of the 555 spare cells, in clusters 9 and 10 of the north band,
 and the other 545 stay tied.
 
-The release 1.2 views are in ``views/halt/``. Its abstract equals release
-1.1's but for the order in which it lists the pins (the supply pins come
-first), so the floorplan, the pin tracks and the orientation rules above hold
-unchanged. Take the timing models, the integration constraints, the timing
-netlist and the SPEF of release 1.2 for a chip with the new masks.
+The release 1.2 views are kept at commit 03febcc, in ``views/halt/`` of that
+commit. Its abstract equals release 1.1's but for the order in which it lists
+the pins (the supply pins come first), so the floorplan, the pin tracks and
+the orientation rules above hold unchanged. Take the timing models, the
+integration constraints, the timing netlist and the SPEF of release 1.2 for a
+chip with the new masks.
 
 Sign-off run 7 gave SIGNOFF PASS for release 1.2 with the figures of release
 1.1 where the tables below give them: setup +49.4 ps at SS, hold +5.0 ps at
