@@ -52,9 +52,18 @@ PASS for each, in both modes at SS, TT and FF, and the own checks passed on
 each layout. The release run took commit 23dde2f, which carries that record,
 from an empty build folder and gave SIGNOFF PASS under the release bars for
 both, 30 checks for `dsc` and 31 for `dsc_halt`, with the same layouts
-(`runs/release-1.2.rst`). `signoff/pending` is empty. Release 1.2 and release 1.1 are
-described below. The run table and the record of each run that decided
+(`runs/release-1.2.rst`), with nothing pending. Release 1.2 and release 1.1
+are described below. The run table and the record of each run that decided
 something are in `runs/`.
+
+The head carries `HALT_ON_ERROR` in the project's own sources instead of a
+patch: the register file since commit f3e68ea, and the model, the cases and
+the bench with its twelve runs since commit d1a357c. The sign-off command's
+function checks (`--only lock,design,bench,coverage,mutants`, as in CI)
+passed on these sources: all twelve bench runs, 99.6% of lines and 99.4% of branches, 29 of
+30 mutants (96.7%, survivor 19 as below) and 20 of 20 control mutants. No
+layout of these sources has been built or signed off yet, so the table above
+gives releases 1.2 and 1.1. Open items are listed in `tb/pending`.
 
 Closed by release 1.2: the firmware's request to stop a sequence at a
 sequence error, as `HALT_ON_ERROR`, made in metal only on release 1.1's base
@@ -174,19 +183,20 @@ gives the edge at which the halt acts, the one command that can still be
 taken, what `RUN_COUNT` then tells the sequencer, and each meeting with a
 register write or a reset.
 
-The change is a metal-only ECO on the release 1.1 layout, so the eight copies
-keep every base-layer mask: the cells, their places, the clock tree, the pins
-and the outline are release 1.1's, and seven masks change (M1 to M4, V1 to
-V3). The release 1.1 RTL and scripts are unchanged, and `make` still rebuilds
-the release 1.1 database. The change to the sources is a patch,
-`eco/halt.patch` (the register file, the model, the cases, the bench and its
-three new runs), which `make halt` applies to a copy in `build/halt/src`. The
-layout change is a script on the release 1.1 database: ten spare cells of two
+The change was made as a metal-only ECO on the release 1.1 layout, so the
+eight copies keep every base-layer mask: the cells, their places, the clock
+tree, the pins and the outline are release 1.1's, and seven masks change (M1
+to M4, V1 to V3). At release 1.2 the change to the sources was a patch (the
+register file, the model, the cases, the bench and its three new runs), which
+the ECO's make targets applied to a copy of the sources. The layout change is
+a script on the release 1.1 database: ten spare cells of two
 north-band clusters are rewired, the 22 touched nets alone are routed again
 on M2 to M4 while every other wire is held, and their wiring is spliced into
-the layout (`runs/eco-halt.rst`). `signoff/dsc_halt.toml` signs it off with
-the same limits, a `[frozen]` table on the release 1.1 database and its own
-goal of 22 rerouted nets at most. Its views are in `views/halt/`.
+the layout (`runs/eco-halt.rst`). A sign-off configuration of its own,
+`dsc_halt`, signs it off with the same limits, a `[frozen]` table on the
+release 1.1 database and its own goal of 22 rerouted nets at most. The patch,
+the ECO's make targets and scripts, its configuration and its views are kept
+at commit 03febcc, which rebuilds both levels.
 
 Sign-off run 7 judged both levels from one clean clone and recorded the
 figures of `dsc_halt` beside those of `dsc` in `runs/signoff.csv`. The release
@@ -197,13 +207,10 @@ held the base layers, pins and their order, outline, ports and clock tree to
 release 1.1's, and V4 and every layer above unchanged; `equiv` and `rtl`
 proved its netlist against the patched RTL, synthesized again and as written.
 
-Release 1.1 stays buildable in two ways. On this commit, `make` builds it
-first, from the same files as at its release, and `make signoff` signs it off
-with `signoff/dsc.toml` before the ECO. At its own commit, a second worktree
-rebuilds it without the ECO:
-
-    git worktree add ../dsc-1.1 6f1806b
-    cd ../dsc-1.1 && make signoff
+Since release 1.2 the project's own sources carry the change, and the ECO's
+files have left the head. `eco/README.rst` names the parts that a later metal
+ECO can reuse, and each release is rebuilt at its own commit (see Rebuilding
+an earlier release).
 
 ## Release 1.1
 
@@ -242,13 +249,7 @@ build folder and gave SIGNOFF PASS with 30 checks, `lock`, `rebuilt` and
 the layout of run 6 byte for byte, so every figure in the table above holds
 for it (`runs/release-1.1.rst`).
 
-Release 1.0 stays buildable at its commit. A second worktree rebuilds its
-layout, views and sign-off from its own files:
-
-    git worktree add ../dsc-1.0 1956fe3
-    cd ../dsc-1.0 && make signoff
-
-The RTL is the same in both releases.
+The RTL is the same in release 1.0 and release 1.1.
 
 ## Release 1.0
 
@@ -256,6 +257,59 @@ Release 1.0 (commit 1956fe3, `runs/release-1.0.rst`) was the first signed-off
 layout: SIGNOFF PASS with 30 checks, the layout of sign-off run 5. It placed
 the north and south pins on M5 and M7, had no spare cells, and gave
 functional timing models and one integration constraint file for each mode.
+
+## Rebuilding an earlier release
+
+You rebuild a release at its own commit, with the sources, scripts and
+sign-off configurations that it was signed off with.
+
+| Release | Commit | Levels of `make signoff` | Record |
+|---|---|---|---|
+| 1.0 | 1956fe3 | `dsc` | `runs/release-1.0.rst` |
+| 1.1 | 6f1806b | `dsc` | `runs/release-1.1.rst` |
+| 1.2 | 03febcc | `dsc` (release 1.1), then the ECO `dsc_halt` | `runs/release-1.2.rst` |
+
+The release 1.2 run was made on commit 23dde2f. The commits after it, up to
+03febcc, change documents and the ECO's own checks, and a rebuild on them gave
+the same ECO layout and views, so take 03febcc.
+
+The sign-off command's `lock` check compares a checkout with the locked copies
+of the bench, the cases and the limits that it finds beside the checkout.
+Those copies follow the current release, and the bench of an earlier release
+differs from them, so `lock` would fail on it. Clone the release into a fresh
+folder whose parent holds nothing else, where `lock` finds nothing to compare,
+and point `build` at an empty folder. For release 1.2, with the path or
+address of this repository as `REPOSITORY`:
+
+    mkdir /tmp/rel12
+    git clone REPOSITORY /tmp/rel12/dsc
+    cd /tmp/rel12/dsc
+    git checkout 03febcc
+    mkdir /tmp/rel12/build
+    ln -s /tmp/rel12/build build
+    make signoff
+
+For release 1.0 or 1.1, check out 1956fe3 or 6f1806b instead, in a folder of
+its own. The release runs added `SIGNOFF_ARGS=--release` for the release bars.
+Note that in such a clone nothing holds the bench and the cases to the copies
+that were locked at the release. They are the ones that the commit carries.
+
+The release 1.2 recipe was tried up to synthesis, in a fresh clone of
+03febcc whose parent folder held nothing else, with `build` linked to an
+empty folder:
+
+| Command | Result |
+|---|---|
+| `make synth` | 44,251 cells, 6,308.1 um2, as release 1.1 at synthesis, in 20 s |
+| `signoff lock` | `LOCK N/A`, nothing was compared, exit 0 |
+| `signoff run signoff/dsc.toml --only lock --out ...` | `lock` N/A, then `SIGNOFF FAIL` (exit 1), because a run that judges nothing fails |
+| `signoff run signoff/dsc.toml --only lock,design --out ...` | `lock` N/A, `design` 14 of 14 passed, `SIGNOFF PARTIAL` (exit 0) |
+| `make halt-src`, then `signoff run signoff/dsc_halt.toml --only lock,design --out ...` | 12 bench runs in the patched copy, `lock` N/A, `design` 14 of 14 passed, `SIGNOFF PARTIAL` (exit 0) |
+
+The layout, the views and the whole sign-off of an earlier release were not
+run this way, and neither was `--release`, which refuses `--only`. Whether a
+release run accepts `lock` as not applicable is therefore not known. The
+recipes of release 1.0 and 1.1 were not tried.
 
 ## Using the repository
 
@@ -277,10 +331,8 @@ unconstrained endpoints, unmatched constraints, illegal macros and unconnected
 supplies (each seen to fail on a damaged input), proves the synthesized and
 placed netlists equal to the RTL, runs `signoff run --early` on the placed DEF,
 holds the placed design to the floorplan and scan targets, and holds the spare
-cells to their plan (each check also on damaged inputs). It then builds the
-release 1.2 sources from their patch, checks their cases against the patched
-model, and runs the patched bench, coverage and mutants under
-`signoff/dsc_halt.toml`. It ends with a line `N passed, 0 failed`.
+cells to their plan (each check also on damaged inputs). It ends with a line
+`N passed, 0 failed`.
 
 | Target | What it does |
 |---|---|
@@ -290,9 +342,7 @@ model, and runs the patched bench, coverage and mutants under
 | `make views`, `make views-bad` | the views for chip integration in `build/dsc/views/`, each read back by its check, and the orientation check of the abstract; the checks on damaged views and on the release 1.0 abstract |
 | `make check-spares`, `make check-spares-bad` | the spare cell clusters of the latest layout against their plan; the check on damaged layouts |
 | `make equivalence`, `make equivalence-final` | the synthesized and placed netlists, and the final one, proved equal to the RTL |
-| `make signoff` | release 1.1 to GDS, its views, the sign-off command and the own checks, then the release 1.2 ECO, its views, its sign-off and its own checks; stops on a failure that `signoff/pending` does not list. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
-| `make halt`, `make halt-views` | the release 1.2 ECO in `build/halt/`: the patched sources and their synthesis, the layout change, its extraction, timing and GDS; its views, checked as release 1.1's |
-| `make halt-check-spares`, `make halt-check-spares-bad`, `make halt-own-checks` | the spare check with the used cells marked, also on damaged layouts; the own checks on the ECO's layout |
+| `make signoff` | the design to GDS, its views, the sign-off command and the own checks; stops on a failure that the pending list does not hold. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
 | `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, clock at the port registers |
 | `make pictures layout-picture` | placement, density and congestion maps, and the README's picture |
 
@@ -311,7 +361,7 @@ layout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `dsc` |
-| `tb/` | testbench, scan, four-state and activity harnesses, SRAM simulation models |
+| `tb/` | testbench, scan, four-state and activity harnesses, SRAM simulation models, open items (`tb/pending`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `tests/fixtures/` | files taken from elsewhere (none) |
@@ -319,8 +369,8 @@ layout.
 | `flow/` | layout scripts by stage |
 | `tools/` | tool invocations, the synthesis and equivalence scripts, the layout tool's hook file, tool notes |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | sign-off configurations of release 1.1 (`dsc.toml`) and 1.2 (`dsc_halt.toml`), the specification's limits, bump sites, pending items |
-| `eco/` | release 1.2: the patch to the sources and the ECO's make targets |
+| `signoff/` | sign-off configuration (`dsc.toml`), the specification's limits, bump sites |
+| `eco/` | notes on metal ECOs and the parts that a later one reuses |
 | `doc/` | specification, interface, integration notes, design review, testbench guide |
 | `runs/` | run table, run records, layout picture and report excerpts |
-| `views/` | abstract, timing models, integration constraints and spare cell report of release 1.1 (generated by `make views`), and of release 1.2 in `views/halt/` (`make halt-views`) |
+| `views/` | abstract, timing models, integration constraints and spare cell report of release 1.1 (generated by `make views`) |
