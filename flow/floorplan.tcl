@@ -133,21 +133,11 @@ foreach {left right} $edges {
   }
 }
 
-# Place the clock and reset pins, then each interface on its edge, centered on the units it serves
-set die_mid [expr {$die_width / 2}]
-set center_mid [expr {$center_x + $center_width / 2}]
-set apb_mid [expr {$table_x - $pin_channel / 2}]
-set output_mid [expr {$row_y + ($sram_height - $table_height) / 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_mid - 0.48}] $die_height] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$die_mid + 0.48}] $die_height] -force_to_die_boundary
-place_pin -pin_name pclk -layer M5 -location [list [expr {$apb_mid - 0.48}] 0] -force_to_die_boundary
-place_pin -pin_name presetn -layer M5 -location [list [expr {$apb_mid + 0.48}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_named src_*] -region [edge_span left [expr {$row_y + $sram_height / 2}] [expr {$sram_height / 2}]]
-set_io_pin_constraint -pin_names [ports_named cmd_*] -region [edge_span top $center_mid 24]
-set_io_pin_constraint -pin_names [ports_named pix_*] -region [edge_span right $output_mid [expr {$table_height / 2}]]
-set_io_pin_constraint -pin_names [ports_named {apb_* sts_*}] -region [edge_span bottom $apb_mid 24]
-set_io_pin_constraint -pin_names [ports_named scan_*] -region [edge_span bottom $center_mid 16]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Put every signal pin where release 1.1 placed it, because the chip's abstract stays that
+# release's. Its pins were placed with the clock and reset pins beside the middle of their edges
+# and each interface on its edge by the units it serves, on M5 to the north and south and on M4
+# and M6 to the west and east.
+source flow/pin_places.tcl
 
 source flow/scan_swap.tcl
 source flow/spares.tcl
