@@ -22,7 +22,7 @@ groute: $(BUILD_DIR)/groute_m6.txt
 
 # Each stage reruns when the content of its inputs changes, not their dates
 INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
-INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
+INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places.tcl flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
 INPUTS_place = $(BUILD_DIR)/floorplan.def $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 INPUTS_groute = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl
 
@@ -440,10 +440,10 @@ idle-power: $(CHECK_NETLIST)
 	  $(LAYOUT) scripts/activity_power.tcl > $(POWER_DIR)/workload_power.log 2>&1 \
 	  || { echo "idle-power: FAIL, cannot run: the power of the workload window"; tail -5 $(POWER_DIR)/workload_power.log; exit 2; }
 	rm -f $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
+	python3 scripts/power_breakdown.py $(CHECK_DEF) --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload > $(POWER_DIR)/breakdown.txt
 	python3 scripts/idle_power.py --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload \
 	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log \
 	  --load-target $(POWER_LOAD_TARGET) --idle-target $(POWER_IDLE_TARGET)
-	python3 scripts/power_breakdown.py $(CHECK_DEF) --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload > $(POWER_DIR)/breakdown.txt
 
 # Clock arrival at the port registers against the mean, at each corner
 clock-ports:

@@ -58,14 +58,14 @@ estimate_parasitics -placement
 repair_timing -setup
 set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
 
-# Give the datapath's slack beyond its band to power, before hold repair, which the slower cells then
-# spare. The cells ahead of the control ends keep their own, since a metal ECO lands there, and so
+# Give the datapath's slack beyond its band to power, in smaller sizes and higher thresholds, before
+# hold repair, which the slower cells then spare. The cells ahead of the control ends keep their own, since a metal ECO lands there, and so
 # do the spare flops. RVT flops are allowed here alone.
 report_setup_bands cts_before
 set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
 set_dont_touch $held
-set swapped [swap_thresholds $datapath_band_placed $held]
+set recovered [recover_power $datapath_band_placed $held {size size SL L} {estimate_parasitics -placement}]
 unset_dont_touch $held
 set_dont_use $dont_use_cells
 report_setup_bands cts_after

@@ -18,7 +18,7 @@ set scenes [define_routed_scenes final]
 # stage. Threshold swaps keep each footprint, so the wires stay.
 set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
-set swapped [swap_thresholds $datapath_band_routed $held]
+set recovered [recover_power $datapath_band_routed $held {SL L} {}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

@@ -99,25 +99,6 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# Ports of the design whose names match one of the patterns
-proc ports_named {patterns} {
-  set names {}
-  foreach port [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$port getName]]} {
-        lappend names [$port getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# A stretch of a die edge for set_io_pin_constraint
-proc edge_span {edge middle half} {
-  format "%s:%.2f-%.2f" $edge [expr {$middle - $half}] [expr {$middle + $half}]
-}
-
 # Stop on any supply pin that is not on a supply net of its kind
 proc check_supply_pins {} {
   set faults {}
@@ -405,11 +386,13 @@ proc report_setup_bands {label} {
   return $line
 }
 
-# Move cells whose paths have slack beyond the band to the next higher threshold on the same
-# footprint, SLVT to LVT and then LVT to RVT, in batches from the most slack down. Cells of a batch
-# that take a path below the band go back. Clock tree cells, clock gates, spare cells and the
-# cells given as held keep theirs.
-proc swap_thresholds {band held} {
+# Give the slack of paths beyond the band to power: cells step down one drive strength where a
+# smaller one is allowed, twice, and then move to the next higher threshold on the same footprint,
+# SLVT to LVT and LVT to RVT. Each step goes in batches from the most slack down, and the cells of
+# a batch that take a path below the band go back, as does any cell changed earlier on such a path. Clock tree cells, clock gates, spare cells and
+# the cells given as held keep theirs. The update command estimates the wires again where cells
+# change size on a placement.
+proc recover_power {band held steps update} {
   set block [ord::get_db_block]
   set skip [dict create]
   foreach cell $held {
@@ -419,7 +402,7 @@ proc swap_thresholds {band held} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master] || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
+    if {![string match *_ASAP7_75t_* $master] || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
         [string match spare_* $name] || [dict exists $skip [string map {\\ {}} $name]]} {
       continue
     }
@@ -433,53 +416,113 @@ proc swap_thresholds {band held} {
       lappend candidates $inst
     }
   }
-  set swapped 0
-  foreach {from to} {SL L L R} {
-    set pass_swapped 0
-    foreach margin {80 50 30 15 5} {
-      set batch {}
-      foreach inst $candidates {
-        set master [[$inst getMaster] getName]
-        if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} {
-          continue
-        }
-        set target [get_lib_cells -quiet */${stem}${to}]
-        if {[llength $target] == 0 || [instance_slack $inst] < $band + $margin} {
-          continue
-        }
-        lappend batch [list $inst $master]
+  set total 0
+  set changed [dict create]
+  set margins {80 50 30 15 5}
+  foreach step $steps {
+    set step_changed 0
+    set eligible {}
+    foreach inst $candidates {
+      if {[next_master [[$inst getMaster] getName] $step] ne ""} {
+        lappend eligible $inst
       }
+    }
+    foreach margin $margins {
+      # Cells that fall short of the last margin never qualify again, since slack only falls
+      set batch {}
+      set remaining {}
+      foreach inst $eligible {
+        set slack [instance_slack $inst]
+        if {$slack >= $band + $margin} {
+          lappend batch [list $inst [[$inst getMaster] getName]]
+        } elseif {$slack >= $band + [lindex $margins end]} {
+          lappend remaining $inst
+        }
+      }
+      set eligible $remaining
       foreach entry $batch {
         lassign $entry inst master
-        regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem
-        replace_cell [$inst getName] [lindex [get_lib_cells */${stem}${to}] 0]
+        replace_cell [$inst getName] [lindex [get_lib_cells */[next_master $master $step]] 0]
       }
+      eval $update
 
-      # Take back the cells of the batch that now lie on a path below the band
+      # Take back the changed cells on every path that now falls below the band
+      foreach entry $batch {
+        lassign $entry inst master
+        if {![dict exists $changed [$inst getName]]} {
+          dict set changed [$inst getName] $master
+        }
+      }
       set kept [llength $batch]
-      for {set round 0} {$round < 4} {incr round} {
-        set back {}
-        foreach entry $batch {
-          lassign $entry inst master
-          if {[[$inst getMaster] getName] ne $master && [instance_slack $inst] < $band} {
-            lappend back $entry
+      for {set round 0} {$round < 8} {incr round} {
+        set back [dict create]
+        foreach path [find_timing_paths -path_delay max -slack_max $band -group_path_count 2000 -endpoint_path_count 1] {
+          foreach point [get_property $path points] {
+            set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+              set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$inst ne "NULL" && [dict exists $changed [$inst getName]]} {
+              dict set back [$inst getName] [dict get $changed [$inst getName]]
+            }
           }
         }
-        if {[llength $back] == 0} {
+        if {[dict size $back] == 0} {
           break
         }
-        foreach entry $back {
-          lassign $entry inst master
-          replace_cell [$inst getName] [lindex [get_lib_cells */$master] 0]
+        dict for {name master} $back {
+          replace_cell $name [lindex [get_lib_cells */$master] 0]
+          dict unset changed $name
         }
-        incr kept -[llength $back]
+        eval $update
+        incr kept -[dict size $back]
       }
-      incr pass_swapped $kept
+      incr step_changed $kept
     }
-    puts "Threshold swap: $pass_swapped cells from $from to $to, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
-    incr swapped $pass_swapped
+    set what [expr {$step eq "size" ? "to a smaller size" : "from $step to the next threshold"}]
+    puts "Power recovery: $step_changed cells $what, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+    incr total $step_changed
   }
-  return $swapped
+  return $total
+}
+
+# The master one step down: the next smaller allowed drive strength of the same cell, or the next
+# higher threshold, or nothing
+proc next_master {master step} {
+  if {![regexp {^(.*)x(\d+)_ASAP7_75t_(SL|L|R)$} $master -> base size flavor]} {
+    return ""
+  }
+  if {$step eq "size"} {
+    # Flops keep their size: a smaller clock pin would move the clock arrival of its whole leaf
+    if {[string match SDF* $base]} {
+      return ""
+    }
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      set name ${base}x${smaller}_ASAP7_75t_$flavor
+      if {[llength [get_lib_cells -quiet */$name]] > 0 && ![dont_use_name $name]} {
+        return $name
+      }
+    }
+    return ""
+  }
+  if {$flavor ne $step} {
+    return ""
+  }
+  set name ${base}x${size}_ASAP7_75t_[dict get {SL L L R} $flavor]
+  if {[llength [get_lib_cells -quiet */$name]] > 0} {
+    return $name
+  }
+  return ""
+}
+
+proc dont_use_name {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name] && ![string match $::rvt_flops $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst setup slack of the paths through any pin of an instance
