@@ -134,3 +134,27 @@ built = "build/dsc/views/dsc_shift_FF.sdc"
 [[rebuilt]]
 committed = "views/dsc_spares.txt"
 built = "build/dsc/views/dsc_spares.txt"
+
+# Release 1.3 targets against release 1.2 (sign-off run 7): placed cells, datapath setup at SS and
+# hold at FF in both modes, and standard-cell leakage at the power corner, which is the whole
+# leakage less the nine SRAMs' 128.9 uW each from their Liberty
+[[goal]]
+figure = "placed_cells"
+max = 53500
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 9 * 0.1289"
+max = 0.603
