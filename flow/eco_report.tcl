@@ -10,6 +10,13 @@ read_db $build_dir/eco.odb
 read_corner_libraries
 set_thread_count $threads
 setup_wires
+
+# Time as sign-off's timer does, by the hook file's commands. The ECO stage keeps the tool's defaults,
+# since with this reading its repair routes one net otherwise and release 1.1 would not rebuild
+# byte for byte.
+foreach command $routed_timing_commands {
+  {*}$command
+}
 set scenes [define_routed_scenes eco]
 
 # Record wire and timing in every scene, after the ECO stage's own notes

@@ -82,6 +82,7 @@ set port_driver_pin Y
 # Options of the layout tool's own, set by its hook file, and empty without it
 set tree_options {}
 set hold_repair_options {}
+set routed_timing_commands {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
