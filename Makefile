@@ -238,6 +238,26 @@ $(VIEWS_DIR)/dsc.gds $(VIEWS_DIR)/dsc.v $(VIEWS_DIR)/dsc_SS.spef $(VIEWS_DIR)/ds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# Models against flat timing of the layout. Each corner runs in sessions of its own, since with both
+# corners loaded the fast model takes the slow clock-to-output. The target reads what stands in
+# VIEWS_DIR and builds nothing, so that VIEWS_DIR=views compares the committed models. The bad run
+# slows the clock-to-output arcs of pix_valid by 20 ps and must fail.
+.PHONY: model-compare model-compare-bad
+MODEL_COMPARE_DIR ?= $(BUILD_DIR)/model-compare
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+kit_lefs = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeram_256x128.lef $(KIT_LEF_DIR)/fakeram_256x64.lef
+model_compare = python3 scripts/model_compare.py --views $(VIEWS_DIR) --corner $(1) --netlist $(BUILD_DIR)/eco.v \
+  --spef $(BUILD_DIR)/eco_$(1).spef $(addprefix --lib ,$(call kit_libs,$(1))) $(addprefix --lef ,$(kit_lefs)) --timer "$(LAYOUT)"
+
+model-compare:
+	$(foreach corner,$(VIEW_CORNERS),$(call model_compare,$(corner)) --work $(MODEL_COMPARE_DIR) && ) true
+
+model-compare-bad:
+	@status=0; $(call model_compare,SS) --modes func --damage pix_valid --work $(MODEL_COMPARE_DIR)-bad || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "model-compare-bad: slowed pix_valid not caught (exit $$status)"; exit 1; fi; \
+	  echo "model-compare-bad: slowed pix_valid caught"
+
 # Orientation check of the abstract: one copy in each orientation that it allows, placed on the
 # chip's grid in an empty floorplan, must have every signal pin on its track and reached cleanly by
 # the router. The release 1.0 abstract, taken from git, must fail it in MY.
