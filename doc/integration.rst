@@ -621,8 +621,10 @@ worst shift path runs from ``rst_n`` through the core reset bypass to
 ``src_ready``, with both budgets counted from the ``clk`` reference register.
 On the release 1.0 layout the shift difference was traced to that register's
 latency, which the layout tool takes early at the capture edge and late at the
-launch edge, where sign-off takes the late value for both. The differences on
-this layout were not traced.
+launch edge, where sign-off takes the late value for both, and the same holds
+on this layout. The 6.2 ps in ``func`` come from the layout tool's delay for
+gate inputs that carry one signal, which sign-off's timer does not add
+(*Flow against sign-off timing*, Release 1.1).
 
 Scan shift
 ~~~~~~~~~~
@@ -664,10 +666,14 @@ Limits of the views
   3.3 ps at SS and 2.0 ps at FF over 1,132 port checks. The same comparison
   of the shift models on the release layout, in the layout tool, gave at most
   2.7 ps at SS and 1.7 ps at FF over 1,136 port checks, with the model at most
-  2.3 ps on the optimistic side. ``make views`` does not repeat either
-  comparison. The first build traced its differences to the model's slew
-  tables and the ideal clock edge at which it is written. Those of the shift
-  models were not traced.
+  2.3 ps on the optimistic side. The first build traced its differences to
+  the model's slew tables and the ideal clock edge at which it is written.
+  ``make model-compare`` now repeats the comparison arc by arc, without port
+  drivers, with a tolerance of 5 ps. On the release 1.1 layout its committed
+  models were at most 0.95 ps pessimistic (``src_ready`` in ``func`` at SS)
+  and 0.01 ps optimistic over 1,135 functional and 1,148 shift arcs at each
+  corner. It does not try the slews and loads of your drivers, and ``make
+  views`` does not run it.
 - A port passes the Liberty check with up to 5 ps beyond its budget. Its
   damaged inputs touch one output delay and one input setup in each mode
   (``pix_valid`` and ``src_valid``, ``scan_out[0]`` and ``scan_in[0]``), and

@@ -90,3 +90,83 @@ layout sign-off read the padded SRAM write-data ends up to 0.7 ps below the
 flow (4.5 against 5.2 ps), so the repair now aims the ends that it pads 2 ps
 past the margin. The figures of the layout that was signed off are in the
 record of sign-off run 5.
+
+Release 1.1
+-----------
+
+From release 1.1 the flow read functional setup 6.2 ps below sign-off at SS
+and 9.8 ps below at FF, where release 1.0 had agreed within 0.6 ps. The gap
+was traced on the release 1.1 layout (``eco.def`` SHA-256 d174ca0b...)
+against ``signoff run signoff/dsc.toml --only slack,clocks`` on the same
+files. Sign-off's extraction equalled the flow's ``eco_SS.spef`` byte for byte
+past its date line, so the parasitics played no part. Each change below was
+made alone in the flow's session of ``flow/eco_report.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of the release 1.1 layout
+     - Setup, func, SS
+     - Setup, func, FF
+     - Setup, shift, SS
+     - Setup, shift, FF
+     - Hold, func, FF
+   * - Flow, as committed before
+     - +43.26
+     - +272.36
+     - +325.15
+     - +543.96
+     - +5.05
+   * - Flow, each input of a gate timed alone
+     - +49.36
+     - +272.36
+     - +325.15
+     - +543.96
+     - +5.05
+   * - Flow, the above and each referenced output budget counted from the
+       reference register's late arrival (trial only)
+     - +49.36
+     - +282.22
+     - +360.94
+     - +552.04
+     - +5.05
+   * - Sign-off
+     - +49.41
+     - +282.14
+     - +360.91
+     - +551.96
+     - +5.04
+
+Times are in ps. Two behaviours of the layout tool's timer, which sign-off's
+timer does not share, made the gap.
+
+At SS the flow's worst path runs from ``u_cmd_in.run_row[1]`` to
+``u_run_base.stage1_row_y_term[0][22]`` through the OA332 ``u_run_base._06955_``,
+whose input A2 is a buffered copy of its input A3 (``rebuffer6339``). The
+layout tool times inputs of a gate that carry one signal as switching
+together and added 7.6 ps to that arc, 8.0 ps after the derate, so the path
+read +43.26 ps in the flow and +51.51 ps in sign-off. With the layout tool
+told to time each input alone, the flow reads it at +51.50 ps and its worst path at
+SS is sign-off's, from ``u_run_base.row_base[7]`` to
+``g_lane[18].u_lane_unit.source_row[0]``. The ECO stage's report now gives
+that setting through the hook file. The ECO stage itself keeps the default:
+with the setting, its repair routed one net otherwise, and release 1.1 would
+no longer rebuild byte for byte.
+
+At FF the flow's worst path is the output ``cmd_ready`` from the core reset
+synchronizer. The budget counts from the reference register's clock arrival,
+which the layout tool takes early on a setup check (139.03 ps, with 3.97 ps
+of reconvergence credit) and sign-off late (159.97 ps). The arrival at the
+port is 340.64 ps in both. The same difference is the 35.8 ps in ``shift`` at
+SS, on the output ``src_ready`` from ``rst_n``. Counting the referenced
+outputs from the late arrival in a trial session closed every setup figure
+to within 0.1 ps, but the flow keeps its reading: it is the pessimistic one,
+and matching sign-off would mean rewriting the project's output budgets in
+the flow's own session.
+
+On the release 1.0 layout neither change moves the functional figures
+(+52.45 ps at SS and +269.82 ps at FF, against sign-off's +52.51 and
++269.98 ps), because its worst paths hold no gate with joined inputs and its
+worst path at FF starts at an input port. Counting its referenced outputs
+from the late arrival takes ``shift`` from +440.68 to +460.02 ps at SS,
+against sign-off's +459.52 ps. Hold agrees within 1 ps on both layouts.

@@ -128,9 +128,14 @@ What stays open, or was not checked:
 - Functional setup at SS fell from +52.5 to +49.4 ps and scan-shift setup
   from +459.5 to +360.9 ps, both met. The worst shift path runs from
   `rst_n` through the core reset synchronizer's bypass to `src_ready`.
-- The flow reads functional setup 6.2 ps below sign-off at SS and 9.8 ps
-  below at FF, where release 1.0 agreed within 0.6 ps. Hold agrees within
-  1 ps. The difference was not traced (`runs/signoff-run6.rst`).
+- The flow read functional setup 6.2 ps below sign-off at SS and 9.8 ps
+  below at FF. The SS part was the layout tool's delay for gate inputs that
+  carry one signal, which the ECO stage's report now leaves out; it reads
+  +49.36 ps against sign-off's +49.41 ps. The FF part, and the shift
+  difference, come from the reference register's early arrival, from which
+  the layout tool counts output budgets, where sign-off takes the late one.
+  The flow keeps that pessimistic reading (*Flow against sign-off timing*,
+  Release 1.1).
 - Cells of a unit in the 5.4 um channels beside the SRAMs lie up to 65.6 um
   from a spare cluster, since the channels hold no cluster.
 - The orientation check reaches each pin from outside the outline with one
@@ -144,9 +149,12 @@ What stays open, or was not checked:
   enables, and sign-off does not read that proof. The bench's rounding tiles
   catch the same change one bit higher.
 - The Liberty models leave out the exceptions given with `-through` or `-to`,
-  and are checked against the port budgets with 5 ps of tolerance. Their
-  one-off comparisons with flat timing were made on the release 1.0 layout and
-  not repeated.
+  and are checked against the port budgets with 5 ps of tolerance.
+  `make model-compare` compares every port arc with flat timing of the
+  layout, without port drivers, at the slews and loads at which the models
+  were written. On the release 1.1 layout the committed models agree within
+  0.95 ps over 1,135 functional and 1,148 shift arcs at each corner. Neither
+  `make views` nor CI runs it.
 - M6 use over the inner SRAMs is 52% (west) and 56% (east) at global route,
   a little above the plan's "about half" (finding R10).
 - M7 carries a supply strap pair every 21.6 um over the whole core, where the
