@@ -12,6 +12,12 @@ read_db $build_dir/final.odb
 read_corner_libraries
 set_thread_count $threads
 setup_wires
+
+# Time as sign-off's timer does, by the hook file's commands, since the power recovery below gives
+# away the slack that the flow reads
+foreach command $routed_timing_commands {
+  {*}$command
+}
 set scenes [define_routed_scenes final]
 
 # Give the datapath's slack beyond its band to power on the extracted wires, as at the clock tree

@@ -11,9 +11,7 @@ read_corner_libraries
 set_thread_count $threads
 setup_wires
 
-# Time as sign-off's timer does, by the hook file's commands. The ECO stage keeps the tool's defaults,
-# since with this reading its repair routes one net otherwise and release 1.1 would not rebuild
-# byte for byte.
+# Time as sign-off's timer does, by the hook file's commands, as the ECO stage does
 foreach command $routed_timing_commands {
   {*}$command
 }

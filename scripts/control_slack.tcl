@@ -11,15 +11,19 @@ foreach name {CONTROL_DB CONTROL_SPEF} {
 }
 
 # Each group must keep 120 ps at SS, or release 1.2's figure where that is lower. The release 1.2
-# figures are this script's on the layout of sign-off run 7, in ps.
+# figures are this script's on the layout of sign-off run 7, in ps, with the timing read as sign-off
+# reads it (the flow read u_cmd_in 81.2 ps and u_regs 188.7 ps there).
 set band 120.0
-set release_1_2 {u_regs 188.7 u_cmd_in 81.2 u_apb_bridge 731.0 resets 732.3 ports 146.8}
+set release_1_2 {u_regs 204.0 u_cmd_in 94.9 u_apb_bridge 731.0 resets 732.3 ports 146.8}
 
 # Read the layout at SS with its extraction, the constraints counting from the built tree
 read_db $::env(CONTROL_DB)
 read_libraries
 set ::clock_tree_built 1
 setup_timing
+foreach command $routed_timing_commands {
+  {*}$command
+}
 read_spef $::env(CONTROL_SPEF)
 puts "control-slack: $::env(CONTROL_DB) at SS with $::env(CONTROL_SPEF)"
 
