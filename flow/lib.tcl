@@ -389,7 +389,8 @@ proc report_setup_bands {label} {
 # Give the slack of paths beyond the band to power: cells step down one drive strength where a
 # smaller one is allowed, twice, and then move to the next higher threshold on the same footprint,
 # SLVT to LVT and LVT to RVT. Each step goes in batches from the most slack down, and the cells of
-# a batch that take a path below the band go back, as does any cell changed earlier on such a path. Clock tree cells, clock gates, spare cells and
+# a batch that take a path below the band go back, as does any cell changed earlier on such a path
+# or on one of its nets, whose wire a smaller cell's pins can reshape. Clock tree cells, clock gates, spare cells and
 # the cells given as held keep theirs. The update command estimates the wires again where cells
 # change size on a placement.
 proc recover_power {band held steps update} {
@@ -432,6 +433,9 @@ proc recover_power {band held steps update} {
       set batch {}
       set remaining {}
       foreach inst $eligible {
+        if {[next_master [[$inst getMaster] getName] $step] eq ""} {
+          continue
+        }
         set slack [instance_slack $inst]
         if {$slack >= $band + $margin} {
           lappend batch [list $inst [[$inst getMaster] getName]]
@@ -458,13 +462,21 @@ proc recover_power {band held steps update} {
         set back [dict create]
         foreach path [find_timing_paths -path_delay max -slack_max $band -group_path_count 2000 -endpoint_path_count 1] {
           foreach point [get_property $path points] {
-            set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-              set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            set pin [get_property $point pin]
+            set cells [get_cells -quiet -of_objects $pin]
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] > 0} {
+              set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]]
             }
-            if {$inst ne "NULL" && [dict exists $changed [$inst getName]]} {
-              dict set back [$inst getName] [dict get $changed [$inst getName]]
+            foreach cell $cells {
+              set name [get_full_name $cell]
+              set inst [$block findInst $name]
+              if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+              }
+              if {$inst ne "NULL" && [dict exists $changed [$inst getName]]} {
+                dict set back [$inst getName] [dict get $changed [$inst getName]]
+              }
             }
           }
         }

@@ -11,10 +11,11 @@ open_stage cts
 # Keep a share of M2 and M3 for pin access. The cells' pins lie on M1, and the detailed router
 # reaches them over M2 and M3, which costs more tracks there than the gcell count shows. M4 to M7
 # keep their full capacity: M6 is the only east-west layer over the SRAMs, and a uniform share
-# of 0.25 on every layer leaves the densest gcells over capacity. With the spare cells in place,
-# a share of 0.2 on M2 left one gcell edge a track over at the south end of the center column,
-# where 0.15 and 0.25 both routed clean; 0.25 keeps the more room for pin access.
-set_global_routing_layer_adjustment M2 0.25
+# of 0.25 on every layer leaves the densest gcells over capacity. The south end of the center
+# column is the tightest place for east-west tracks: release 1.1 routed there with 0.25 on M2,
+# and release 1.3, whose smaller cells and longer scan links add wire there, left one gcell edge
+# at capacity with 0.25 and routed clean with 0.2 and 0.15, without router markers.
+set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.1
 
 # Route on gcells, weighting nets by slack

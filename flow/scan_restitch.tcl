@@ -11,41 +11,11 @@ set apb_chain 15
 set later_allowed 2.0
 set reach 60.0
 
-# Note the ends of each chain: the net into its first scan input, and what its last flop drives
-# toward the scan output, which is the port itself or the first buffer on the way
-proc chain_tail {port_name} {
-  set port [[ord::get_db_block] findBTerm $port_name]
-  set net [$port getNet]
-  set load $port
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      error "scan output $port_name has no driver"
-    }
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      return [list $load $inst]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      error "scan output $port_name is driven through [$inst getName], which is no buffer"
-    }
-    set load $input
-    set net [$input getNet]
-  }
-}
-
+# Note the net into each chain's first scan input. Each scan output is joined straight to its new
+# last flop, because a buffer on the way may also drive functional loads of the old last flop.
 set heads {}
-set tails {}
-set old_length 0.0
 for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
-  lappend tails [chain_tail "scan_out\[$index\]"]
   set head NULL
   set net [$port getNet]
   while {$head eq "NULL"} {
@@ -239,11 +209,11 @@ lappend chains [concat {*}[dict get $ordered pclk]]
 foreach inst $flops {
   [$inst findITerm SI] disconnect
 }
-foreach tail $tails {
-  [lindex $tail 0] disconnect
+for {set index 0} {$index < $chain_count} {incr index} {
+  [$block findBTerm "scan_out\[$index\]"] disconnect
 }
 
-# Join each chain from its head net to its tail
+# Join each chain from its head net to its scan output
 set report [open $build_dir/scan_chains.txt w]
 puts $report "# Scan chains of dsc, written by flow/scan_restitch.tcl"
 puts $report "# A flop takes its SI from the previous flop's QN, so it holds the bit from scan_in"
@@ -265,7 +235,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous $inst
     incr position
   }
-  [lindex $tails $index 0] connect $net
+  [$block findBTerm "scan_out\[$index\]"] connect $net
   set total_length [expr {$total_length + $length}]
   puts [format "Scan chain %2d: %4d flops, %6.0f um between flops, scan_out %s" \
     $index $position $length [expr {$position % 2 ? "inverted" : "not inverted"}]]
