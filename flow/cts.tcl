@@ -58,14 +58,23 @@ estimate_parasitics -placement
 repair_timing -setup
 set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
 
-# Give the datapath's slack beyond its band to power, in smaller sizes and higher thresholds, before
-# hold repair, which the slower cells then spare. The cells ahead of the control ends keep their own, since a metal ECO lands there, and so
-# do the spare flops. RVT flops are allowed here alone.
+# Bring the control paths to their band first: their registers take the band on top of the
+# constraints' 30 ps of setup uncertainty for one repair, which leaves the datapath's ends as they are
 report_setup_bands cts_before
+set control_clock_pins [control_clock_pins]
+set_clock_uncertainty -setup [expr {30 + $control_band_placed}] $control_clock_pins
+repair_timing -setup
+unset_clock_uncertainty -setup $control_clock_pins
+
+# Give the datapath's slack beyond its band to power in higher thresholds, before hold repair, which
+# the slower cells then spare. Smaller sizes were tried as well and left less slack for the
+# thresholds, which save more (0.64 mW of leakage against 0.49 without them). The cells ahead of the control ends keep their own, since a metal ECO lands there, and so
+# do the spare flops. RVT flops are allowed here alone.
+report_setup_bands cts_control
 set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
 set_dont_touch $held
-set recovered [recover_power $datapath_band_placed $held {size size SL L} {estimate_parasitics -placement}]
+set recovered [recover_power $datapath_band_placed $held {SL L}]
 unset_dont_touch $held
 set_dont_use $dont_use_cells
 report_setup_bands cts_after

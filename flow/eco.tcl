@@ -24,7 +24,7 @@ set scenes [define_routed_scenes final]
 # stage. Threshold swaps keep each footprint, so the wires stay.
 set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
-set recovered [recover_power $datapath_band_routed $held {SL L} {}]
+set recovered [recover_power $datapath_band_routed $held {SL L}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

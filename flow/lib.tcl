@@ -340,6 +340,17 @@ proc control_ends {} {
   concat $ends [get_ports $::control_ports]
 }
 
+# Clock pins of the registers at the control ends
+proc control_clock_pins {} {
+  set pins {}
+  foreach end [control_ends] {
+    if {[get_property $end direction] eq "input" && [get_property [get_cells -of_objects $end] is_sequential]} {
+      lappend pins [get_pins [get_full_name [get_cells -of_objects $end]]/CLK]
+    }
+  }
+  lsort -unique $pins
+}
+
 # Cells ahead of the control ends, held while the datapath gives its slack to power
 proc control_cells {} {
   set cells {}
@@ -386,14 +397,12 @@ proc report_setup_bands {label} {
   return $line
 }
 
-# Give the slack of paths beyond the band to power: cells step down one drive strength where a
-# smaller one is allowed, twice, and then move to the next higher threshold on the same footprint,
-# SLVT to LVT and LVT to RVT. Each step goes in batches from the most slack down, and the cells of
-# a batch that take a path below the band go back, as does any cell changed earlier on such a path
-# or on one of its nets, whose wire a smaller cell's pins can reshape. Clock tree cells, clock gates, spare cells and
-# the cells given as held keep theirs. The update command estimates the wires again where cells
-# change size on a placement.
-proc recover_power {band held steps update} {
+# Give the slack of paths beyond the band to power: cells move to the next higher threshold on the
+# same footprint, SLVT to LVT and then LVT to RVT. Each step goes in batches from the most slack
+# down, and the cells of a batch that take a path below the band go back, as does any cell changed
+# earlier on such a path or on one of its nets. Clock tree cells, clock gates, spare cells and the
+# cells given as held keep theirs.
+proc recover_power {band held steps} {
   set block [ord::get_db_block]
   set skip [dict create]
   foreach cell $held {
@@ -448,7 +457,6 @@ proc recover_power {band held steps update} {
         lassign $entry inst master
         replace_cell [$inst getName] [lindex [get_lib_cells */[next_master $master $step]] 0]
       }
-      eval $update
 
       # Take back the changed cells on every path that now falls below the band
       foreach entry $batch {
@@ -487,55 +495,28 @@ proc recover_power {band held steps update} {
           replace_cell $name [lindex [get_lib_cells */$master] 0]
           dict unset changed $name
         }
-        eval $update
-        incr kept -[dict size $back]
+          incr kept -[dict size $back]
       }
       incr step_changed $kept
     }
-    set what [expr {$step eq "size" ? "to a smaller size" : "from $step to the next threshold"}]
-    puts "Power recovery: $step_changed cells $what, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+    puts "Power recovery: $step_changed cells from $step to the next threshold, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
     incr total $step_changed
   }
   return $total
 }
 
-# The master one step down: the next smaller allowed drive strength of the same cell, or the next
-# higher threshold, or nothing
+# The same cell at the next higher threshold, or nothing
 proc next_master {master step} {
-  if {![regexp {^(.*)x(\d+)_ASAP7_75t_(SL|L|R)$} $master -> base size flavor]} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor] || $flavor ne $step} {
     return ""
   }
-  if {$step eq "size"} {
-    # Flops keep their size: a smaller clock pin would move the clock arrival of its whole leaf
-    if {[string match SDF* $base]} {
-      return ""
-    }
-    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
-      set name ${base}x${smaller}_ASAP7_75t_$flavor
-      if {[llength [get_lib_cells -quiet */$name]] > 0 && ![dont_use_name $name]} {
-        return $name
-      }
-    }
-    return ""
-  }
-  if {$flavor ne $step} {
-    return ""
-  }
-  set name ${base}x${size}_ASAP7_75t_[dict get {SL L L R} $flavor]
+  set name ${base}_ASAP7_75t_[dict get {SL L L R} $flavor]
   if {[llength [get_lib_cells -quiet */$name]] > 0} {
     return $name
   }
   return ""
 }
 
-proc dont_use_name {name} {
-  foreach pattern $::dont_use_cells {
-    if {[string match $pattern $name] && ![string match $::rvt_flops $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Worst setup slack of the paths through any pin of an instance
 proc instance_slack {inst} {

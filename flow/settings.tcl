@@ -69,11 +69,12 @@ set place_density 0.50
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Power recovery at the clock tree stage: the datapath's setup band at SS on placement wires, which
-# read the worst path about 25 ps below the routed layout. The control units are where a metal ECO lands.
+# Power recovery at the clock tree stage: the setup bands at SS on placement wires, which read the
+# worst path about 25 ps below the routed layout. The control units are where a metal ECO lands.
 set control_units {u_regs u_cmd_in u_apb_bridge u_core_reset_sync u_apb_reset_sync}
 set control_ports {src_ready cmd_ready apb_* sts_*}
 set datapath_band_placed 20
+set control_band_placed 110
 
 # and at the ECO stage on the flow's extraction, which reads setup a few ps below sign-off
 set datapath_band_routed 22
