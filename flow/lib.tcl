@@ -344,8 +344,9 @@ proc control_ends {} {
 proc control_clock_pins {} {
   set pins {}
   foreach end [control_ends] {
-    if {[get_property $end direction] eq "input" && [get_property [get_cells -of_objects $end] is_sequential]} {
-      lappend pins [get_pins [get_full_name [get_cells -of_objects $end]]/CLK]
+    set cell [get_cells -quiet -of_objects $end]
+    if {[llength $cell] > 0 && [get_property $cell is_sequential]} {
+      lappend pins [get_pins [get_full_name $cell]/CLK]
     }
   }
   lsort -unique $pins
