@@ -76,6 +76,9 @@ unset_dont_use $rvt_flops
 set_dont_touch $held
 set recovered [recover_power $datapath_band_placed $held {SL L}]
 unset_dont_touch $held
+
+# Then give the control paths' slack beyond their own band to power too
+incr recovered [recover_power $control_band_placed [spare_flops] {SL L}]
 set_dont_use $dont_use_cells
 report_setup_bands cts_after
 

@@ -25,6 +25,7 @@ set scenes [define_routed_scenes final]
 set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
 set recovered [recover_power $datapath_band_routed $held {SL L}]
+incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

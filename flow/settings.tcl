@@ -76,8 +76,9 @@ set control_ports {src_ready cmd_ready apb_* sts_*}
 set datapath_band_placed 20
 set control_band_placed 110
 
-# and at the ECO stage on the flow's extraction, which reads setup a few ps below sign-off
+# and at the ECO stage on the extraction, timed as sign-off times it, with the control band there
 set datapath_band_routed 22
+set control_band_routed 125
 set rvt_flops {SDF*_ASAP7_75t_R}
 
 # Clock tree: SLVT buffers for a short insertion delay, clusters sized for the dense center column
