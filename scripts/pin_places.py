@@ -7,13 +7,17 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write place_pin commands that put every signal pin where an abstract has it.")
+    parser = argparse.ArgumentParser(description="Write the box of every signal pin of an abstract, in database units, for place_pin_box.")
     parser.add_argument("lef", help="abstract of the block")
     parser.add_argument("--out", required=True, help="Tcl file to write")
     parser.add_argument("--source", required=True, help="what the abstract is, for the file's head")
     args = parser.parse_args()
 
     text = open(args.lef).read()
+    found = re.search(r"DATABASE MICRONS (\d+)", text)
+    if not found:
+        sys.exit(f"pin places: {args.lef} states no database units")
+    units = int(found.group(1))
     pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S)
     lines = []
     for name, body in pins:
@@ -24,9 +28,8 @@ def main():
         if len(shapes) != 1 or rectangles != 1:
             sys.exit(f"pin places: pin {name} has {rectangles} shapes, where one is expected")
         layer, *box = shapes[0]
-        left, bottom, right, top = (float(value) for value in box)
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{(left + right) / 2:.4f} {(bottom + top) / 2:.4f}}} "
-                     f"-pin_size {{{right - left:.3f} {top - bottom:.3f}}}")
+        corners = " ".join(str(round(float(value) * units)) for value in box)
+        lines.append(f"place_pin_box {{{name}}} {layer} {corners}")
     if not lines:
         sys.exit(f"pin places: no signal pins in {args.lef}")
     with open(args.out, "w") as out:
