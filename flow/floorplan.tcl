@@ -146,7 +146,7 @@ proc place_pin_box {name layer left bottom right top} {
   }
   set pin [odb::dbBPin_create $port]
   odb::dbBox_create $pin [[$block getTech] findLayer $layer] $left $bottom $right $top
-  $pin setPlacementStatus FIXED
+  $pin setPlacementStatus FIRM
 }
 source flow/pin_places.tcl
 
