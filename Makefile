@@ -376,7 +376,7 @@ CHECK_DEF ?= $(BUILD_DIR)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(CHECKS_DIR)/stage.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CLOCK_CORNERS ?= SS FF
-OWN_CHECKS := utilization slvt-share x-check scan-shift idle-power clock-ports control-slack
+OWN_CHECKS := utilization slvt-share x-check scan-shift idle-power power-targets clock-ports control-slack
 KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 POWER_DIR = $(CHECKS_DIR)/idle-power
 CHECK_SPEF ?= $(BUILD_DIR)/$(CHECK_STAGE)_SS.spef
@@ -461,6 +461,12 @@ idle-power: $(CHECK_NETLIST)
 	  || { echo "idle-power: FAIL, cannot run: the power of the workload window"; tail -5 $(POWER_DIR)/workload_power.log; exit 2; }
 	rm -f $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
 	python3 scripts/power_breakdown.py $(CHECK_DEF) --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload > $(POWER_DIR)/breakdown.txt
+	python3 scripts/idle_power.py --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload \
+	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log
+
+# Release 1.3's power targets, from the reports of the idle-power check, which runs first
+power-targets:
+	@test -f $(POWER_DIR)/workload.json || { echo "power-targets: FAIL, cannot run: no reports of the idle-power check in $(POWER_DIR)"; exit 2; }
 	python3 scripts/idle_power.py --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload \
 	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log \
 	  --load-target $(POWER_LOAD_TARGET) --idle-target $(POWER_IDLE_TARGET)
