@@ -393,7 +393,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  elif grep -q "^dsc-$$check " signoff/pending 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in signoff/pending"; \
+	  elif grep -q "^dsc-$$check " signoff/own_checks_open 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in signoff/own_checks_open"; \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$open open, $$failed failed"; \

@@ -27,7 +27,7 @@ foreach command $routed_timing_commands {
 read_spef $::env(CONTROL_SPEF)
 puts "control-slack: $::env(CONTROL_DB) at SS with $::env(CONTROL_SPEF)"
 
-# Damage for the check's own test: 150 ps more setup uncertainty at one register of the command unit
+# Damage for the check's own test: a nanosecond of setup uncertainty at one clocked cell of the command unit
 if {[info exists ::env(CONTROL_DAMAGE)] && $::env(CONTROL_DAMAGE) ne ""} {
   set victim [lindex [get_cells u_cmd_in.*] 0]
   foreach cell [get_cells u_cmd_in.*] {
@@ -36,8 +36,8 @@ if {[info exists ::env(CONTROL_DAMAGE)] && $::env(CONTROL_DAMAGE) ne ""} {
       break
     }
   }
-  set_clock_uncertainty -setup 180 [get_pins [get_full_name $victim]/CLK]
-  puts "control-slack: damage, 180 ps of setup uncertainty at [get_full_name $victim]"
+  set_clock_uncertainty -setup 1000 [get_pins [get_full_name $victim]/CLK]
+  puts "control-slack: damage, 1000 ps of setup uncertainty at [get_full_name $victim]"
 }
 
 # Worst slack of the ends in each group

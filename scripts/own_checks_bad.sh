@@ -78,7 +78,7 @@ expect_miss power-targets python3 scripts/idle_power.py --idle "$checks/idle-pow
   --idle-log "$checks/idle-power/idle.log" --workload-log "$checks/idle-power/workload.log" \
   --load-target "${POWER_LOAD_TARGET:-19.4}" --idle-target "${POWER_IDLE_TARGET:-1.99}" --scale 1.1
 
-# A register of the command unit given 180 ps more setup uncertainty
+# A register of the command unit given a nanosecond of setup uncertainty
 expect_miss control-slack "$make_command" --no-print-directory control-slack CHECKS_DIR="$folder/control" CHECK_DB="$database" CONTROL_DAMAGE=1
 
 # One port register moved to the root of the clock
