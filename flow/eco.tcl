@@ -29,9 +29,9 @@ incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 
-# Find what fails. Hold counts as failing below a margin of 5 ps, which a flat timing of the chip
-# can take from the block's hold.
-set hold_margin 5
+# Find what fails. Hold counts as failing below a margin of 5.5 ps: the chip's flat timing can take
+# 5 ps from the block's hold, and sign-off read an end that the flow left at 5.15 ps at 4.99 ps.
+set hold_margin 5.5
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 free_test_ports
