@@ -11,8 +11,45 @@ set apb_chain 15
 set later_allowed 2.0
 set reach 60.0
 
-# Note the net into each chain's first scan input. Each scan output is joined straight to its new
-# last flop, because a buffer on the way may also drive functional loads of the old last flop.
+# Note the net into each chain's first scan input, and the buffer that drives each scan output. Only
+# that buffer moves to the new last flop, because a buffer further back may also drive functional
+# loads of the old last flop.
+proc output_buffer {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      return [$inst findITerm A]
+    }
+  }
+  error "scan output $port_name is not driven by a buffer of its own"
+}
+
+# A flop whose output reaches an output port directly or through one buffer
+proc port_register {inst} {
+  foreach pin {QN Q} {
+    set output [$inst findITerm $pin]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        set next [[$load findITerm Y] getNet]
+        if {$next ne "NULL" && [llength [$next getBTerms]] > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set tails {}
 set heads {}
 for {set index 0} {$index < $chain_count} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -35,6 +72,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
   }
   lappend heads $head
+  lappend tails [output_buffer "scan_out\[$index\]"]
 }
 
 # Group the flops into links, a synchronizer's first stage with its second, as at stitching
@@ -205,12 +243,40 @@ foreach link $core_links {
 lappend chains $chain
 lappend chains [concat {*}[dict get $ordered pclk]]
 
+# End no chain on a port register: its scan output would stand for the port's inverse in the timing
+# model and load the port's path. Swap the last link with the nearest earlier one that ends otherwise.
+set reordered {}
+foreach chain $chains {
+  set links_of_chain {}
+  set link {}
+  foreach inst $chain {
+    lappend link $inst
+    if {![regexp {\.u_\w*sync\w*\.stage1} [$inst getName]]} {
+      lappend links_of_chain $link
+      set link {}
+    }
+  }
+  set last [expr {[llength $links_of_chain] - 1}]
+  if {[port_register [lindex $links_of_chain end end]]} {
+    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+      if {![port_register [lindex $links_of_chain $i end]]} {
+        set swap [lindex $links_of_chain $i]
+        lset links_of_chain $i [lindex $links_of_chain $last]
+        lset links_of_chain $last $swap
+        break
+      }
+    }
+  }
+  lappend reordered [concat {*}$links_of_chain]
+}
+set chains $reordered
+
 # Take every scan input and chain end off its net
 foreach inst $flops {
   [$inst findITerm SI] disconnect
 }
-for {set index 0} {$index < $chain_count} {incr index} {
-  [$block findBTerm "scan_out\[$index\]"] disconnect
+foreach tail $tails {
+  $tail disconnect
 }
 
 # Join each chain from its head net to its scan output
@@ -235,7 +301,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous $inst
     incr position
   }
-  [$block findBTerm "scan_out\[$index\]"] connect $net
+  [lindex $tails $index] connect $net
   set total_length [expr {$total_length + $length}]
   puts [format "Scan chain %2d: %4d flops, %6.0f um between flops, scan_out %s" \
     $index $position $length [expr {$position % 2 ? "inverted" : "not inverted"}]]
@@ -278,5 +344,8 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
 foreach chain $chains {
   if {[regexp {\.u_\w*sync\w*\.stage1} [[lindex $chain end] getName]]} {
     error "a chain ends on synchronizer stage [[lindex $chain end] getName]"
+  }
+  if {[port_register [lindex $chain end]]} {
+    error "a chain ends on port register [[lindex $chain end] getName]"
   }
 }
