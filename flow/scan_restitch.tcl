@@ -25,22 +25,23 @@ proc output_buffer {port_name} {
   error "scan output $port_name is not driven by a buffer of its own"
 }
 
-# A flop whose output reaches an output port directly or through one buffer
+# A flop whose output reaches a functional output port directly or through one buffer
 proc port_register {inst} {
   foreach pin {QN Q} {
     set output [$inst findITerm $pin]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    set net [$output getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach iterm [$net getITerms] {
+    set nets [list [$output getNet]]
+    foreach iterm [[$output getNet] getITerms] {
       set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-        set next [[$load findITerm Y] getNet]
-        if {$next ne "NULL" && [llength [$next getBTerms]] > 0} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} {
           return 1
         }
       }
