@@ -26,6 +26,11 @@ set held [concat [spare_flops] [control_cells]]
 unset_dont_use $rvt_flops
 set recovered [recover_power $datapath_band_routed $held {SL L}]
 incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
+# Then the cells that the batches left, one at a time: the datapath at its band, and the control cells
+# at theirs. The batches left sign-off's cell leakage at 0.616 mW on the layout of trial p16, over the
+# goal of 0.603 mW.
+incr recovered [recover_power_each $datapath_band_routed $held {SL L}]
+incr recovered [recover_power_each $control_band_routed [spare_flops] {SL L} [control_cells]]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

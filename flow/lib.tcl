@@ -417,13 +417,7 @@ proc recover_power {band held steps} {
         [string match spare_* $name] || [dict exists $skip [string map {\\ {}} $name]]} {
       continue
     }
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock 1
-      }
-    }
-    if {!$clock} {
+    if {![drives_clock $inst]} {
       lappend candidates $inst
     }
   }
@@ -466,42 +460,113 @@ proc recover_power {band held steps} {
           dict set changed [$inst getName] $master
         }
       }
-      set kept [llength $batch]
-      for {set round 0} {$round < 8} {incr round} {
-        set back [dict create]
-        foreach path [find_timing_paths -path_delay max -slack_max $band -group_path_count 2000 -endpoint_path_count 1] {
-          foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set cells [get_cells -quiet -of_objects $pin]
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] > 0} {
-              set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]]
-            }
-            foreach cell $cells {
-              set name [get_full_name $cell]
-              set inst [$block findInst $name]
-              if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-              }
-              if {$inst ne "NULL" && [dict exists $changed [$inst getName]]} {
-                dict set back [$inst getName] [dict get $changed [$inst getName]]
-              }
-            }
-          }
-        }
-        if {[dict size $back] == 0} {
-          break
-        }
-        dict for {name master} $back {
-          replace_cell $name [lindex [get_lib_cells */$master] 0]
-          dict unset changed $name
-        }
-          incr kept -[dict size $back]
-      }
+      set kept [expr {[llength $batch] - [take_back_below $band changed]}]
       incr step_changed $kept
     }
     puts "Power recovery: $step_changed cells from $step to the next threshold, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
     incr total $step_changed
+  }
+  return $total
+}
+
+# Whether an instance drives a clock net
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take back the changed cells (a dict of instance name to former master, in the caller's variable) on
+# every path that falls below the band, and on the nets along it, in up to eight rounds. Returns the
+# number taken back.
+proc take_back_below {band changed_var} {
+  upvar 1 $changed_var changed
+  set block [ord::get_db_block]
+  set taken 0
+  for {set round 0} {$round < 8} {incr round} {
+    set back [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $band -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cells [get_cells -quiet -of_objects $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] > 0} {
+          set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]]
+        }
+        foreach cell $cells {
+          set name [get_full_name $cell]
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+          }
+          if {$inst ne "NULL" && [dict exists $changed [$inst getName]]} {
+            dict set back [$inst getName] [dict get $changed [$inst getName]]
+          }
+        }
+      }
+    }
+    if {[dict size $back] == 0} {
+      break
+    }
+    dict for {name master} $back {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      dict unset changed $name
+    }
+    incr taken [dict size $back]
+  }
+  return $taken
+}
+
+# The batch recovery above takes back every changed cell on a path that falls below the band, and a
+# cell once taken back is not tried again, so slack stays unused on paths near the band. This pass
+# tries the cells that are left one at a time, from the most slack down: each moves to the next
+# threshold and stays there only if the paths through it keep the band. The take-back above then
+# catches paths that a changed input load slowed without running through the cell. Cells in held
+# stay as they are; with only given, no other cell is tried.
+proc recover_power_each {band held steps {only {}}} {
+  set block [ord::get_db_block]
+  set skip [dict create]
+  foreach cell $held {
+    dict set skip [get_full_name $cell] 1
+  }
+  set allowed [dict create]
+  foreach cell $only {
+    dict set allowed [get_full_name $cell] 1
+  }
+  set total 0
+  foreach step $steps {
+    set trials {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set plain [string map {\\ {}} $name]
+      set master [[$inst getMaster] getName]
+      if {[next_master $master $step] eq "" || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
+          [string match spare_* $name] || [dict exists $skip $plain] ||
+          ([llength $only] > 0 && ![dict exists $allowed $plain]) || [drives_clock $inst]} {
+        continue
+      }
+      set slack [instance_slack $inst]
+      if {$slack >= $band + 1.0} {
+        lappend trials [list $name $master $slack]
+      }
+    }
+    set changed [dict create]
+    foreach trial [lsort -real -decreasing -index 2 $trials] {
+      lassign $trial name master
+      replace_cell $name [lindex [get_lib_cells */[next_master $master $step]] 0]
+      if {[instance_slack [$block findInst $name]] < $band} {
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+      } else {
+        dict set changed $name $master
+      }
+    }
+    set tried [llength $trials]
+    set kept [expr {[dict size $changed] - [take_back_below $band changed]}]
+    puts "Power recovery, cell by cell: $kept of $tried cells from $step to the next threshold at a band of $band ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+    incr total $kept
   }
   return $total
 }
