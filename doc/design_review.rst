@@ -174,3 +174,75 @@ run on them.
      - high
      - A rule check of the spliced layout within 2 um of the touched nets stops the ECO on any marker that names a touched net. That marker lay on the branch's only pin access, where a routing blockage tried in development could not be kept, so the reset is now taken from another branch of the tree, with the AND to the write mux in an AO22.
      - ``routing`` of the ECO's sign-off; the rule check in ``make halt`` (``eco_check_drc.rpt``)
+
+Release 1.3 change
+------------------
+
+Release 1.3 is a new base layout for power recovery (*Power recovery for
+release 1.3* in ``runs/power-recovery.rst``). Cases P1 to P5 were set with the
+plan. R1 to R6 came from the work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A threshold swap down to a 20 ps band takes the ``expose_next`` path toward 20 ps, and a later metal fix there, like release 1.2's, costs about 114 ps that no metal change can buy back.
+     - high
+     - Only the datapath goes to the 20 ps band. The control paths (register file, command input, ready logic, state machines, APB bridge) are repaired to their own band first and their cells keep their thresholds in the swap.
+     - ``make control-slack`` (own check): each group at SS against 120 ps or release 1.2's figure where that is lower
+   * - P2
+     - Taking out release 1.1's extra hold buffers alone leaves about 53,930 placed cells, over the 53,500 target, and a swap after hold repair wastes the slack it adds.
+     - medium
+     - The chains are stitched again after the tree, and the swap runs before hold repair at the clock tree stage.
+     - ``goals`` (``placed_cells``); hold buffers by pin kind in the power record
+   * - P3
+     - A spare flop behind a gate with its enable tied high passes no edge in the flow's timer, so an ECO's woken flop goes untimed.
+     - medium
+     - The spare flops stay on the ungated clock.
+     - ``check-spares`` on the release 1.3 layout, which requires every spare flop on the ungated clock and in a chain
+   * - P4
+     - The lock now holds release 1.3's bench, so a checkout of an older release beside it stops at the lock check.
+     - medium
+     - An older release is rebuilt in a clone whose parent folder holds no locked files (README, Rebuilding an earlier release).
+     - The release 1.2 recipe, tried as far as its synthesis and lock check
+   * - P5
+     - A gate on the spare flops saves about 0.07 mW, under half of what was counted, so the idle target rests on leakage.
+     - low
+     - No spare gates. The idle target is met by the leakage cut.
+     - Idle breakdown before and after, with the share that leakage gives, in the power record
+   * - R1
+     - The pin placer moved pins by up to 4.6 um on the release 1.3 netlist, so the abstract would have changed for the chip.
+     - high
+     - Every signal pin is placed from a table generated from release 1.1's abstract (``flow/pin_places.tcl``).
+     - ``rebuilt`` of ``views/dsc.lef``; the orientation check in R0 and MY
+   * - R2
+     - The first restitch moved the buffer after the old last flop of a chain to the new one, and that buffer also drove the old flop's functional loads. The netlists of two trials failed equivalence.
+     - high
+     - Each scan output keeps its own output buffer, whose input alone moves to the new last flop, and only buffers left without a load are removed.
+     - ``make equivalence-final``; ``equiv`` and ``rtl`` of sign-off
+   * - R3
+     - Cells stepped down one drive strength slowed paths that they are not on, through the wires of shared nets that their pins reshape, so the band broke with no changed cell on the failing path.
+     - medium
+     - The take-back also reverts changed cells on the nets of a failing path. The size step was then dropped, since it left less slack for the threshold swap.
+     - Trials p7 and p11 in the power record
+   * - R4
+     - The command input's paths, held out of the swap, still read 79.4 ps against release 1.2's 94.9 ps, since the native ``HALT_ON_ERROR`` gates sit on them.
+     - medium
+     - The control paths are repaired to their band before the swap, by extra setup uncertainty on their registers for one repair.
+     - ``make control-slack``
+   * - R5
+     - A scan output joined straight to a flop has no buffer of its own, which sign-off's port-buffer check failed on 14 scan outputs. A chain that ends on a flop which also drives a pixel port makes that port the scan output's inverse in the timing model, with a second arc about 100 ps slower than the layout.
+     - medium
+     - The restitch keeps each scan output's own buffer and ends no chain on a flop that drives a functional output.
+     - ``electrical`` of sign-off; ``make model-compare``, every arc within 1 ps
+   * - R6
+     - The batch threshold passes left 4,773 SLVT cells outside the clock tree, and sign-off read the cell leakage at 0.616 mW, over its goal of 0.603 mW.
+     - medium
+     - The cells that are left move up a threshold one at a time at the ECO stage, each kept only where its paths keep the band.
+     - ``goals`` (``cell_leakage_mw``) of sign-off run 8

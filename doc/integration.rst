@@ -12,10 +12,36 @@ registers are described in the interface document (*Interface of the
 die-shift compensator*), and the budgets behind them in the specification
 (*Die-shift compensator specification*).
 
-The figures below come from the layout of release 1.1, which ``make signoff``
-rebuilds from a clean checkout. Sign-off run 6 (commit 056e26a) judged that
-layout, and the release run of release 1.1 rebuilt it unchanged. Both are
-recorded in ``runs/``.
+The figures in the sections after the release notes come from the layout of
+release 1.1 (sign-off run 6, commit 056e26a), where the section Release 1.3
+does not give the release 1.3 figure. The outline, pins, supply straps and
+floorplan are the same in every release since 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base layout of the same block, with less standard-cell
+power and fewer cells, and takes the place of release 1.2. Function,
+registers and ports are release 1.2's, ``HALT_ON_ERROR`` among them, and so
+is every limit. Its abstract (``views/dsc.lef``) is release 1.1's, so the
+floorplan, the pin tracks and the orientation rules below hold unchanged.
+Every mask changes: a chip that has release 1.1 or 1.2 replaces all of them,
+base layers included.
+
+Take the release 1.3 timing models, integration constraints, timing netlist,
+SPEF and spare cell report from ``views/``. The models differ from release
+1.2's in their arcs, since cells, hold buffers and scan chains are new. The
+scan chains keep their ports and lengths, but not their order: the chain
+table in the views gives the new order. The spare cells are the same 37
+clusters at the same places, all of them tied again.
+
+Sign-off run 8 judged the release 1.3 layout (commit 4522d6a). Setup at SS
+is +20.8 ps and hold at FF +5.4 ps, and ``clk`` reaches the registers at
+241.5 ps (SS) and 149.4 ps (FF) on average, with 28.1 ps of skew. Each
+timing model agrees with flat timing of the layout within 1 ps at its
+corner. Because the block's hold at FF is only 5.4 ps, time hold across the
+block's edge in the chip's own flat run as well, since flat timing can read
+hold inside a block a few picoseconds worse than the block alone.
 
 Release 1.2
 -----------

@@ -149,9 +149,12 @@ read +43.26 ps in the flow and +51.51 ps in sign-off. With the layout tool
 told to time each input alone, the flow reads it at +51.50 ps and its worst path at
 SS is sign-off's, from ``u_run_base.row_base[7]`` to
 ``g_lane[18].u_lane_unit.source_row[0]``. The ECO stage's report now gives
-that setting through the hook file. The ECO stage itself keeps the default:
-with the setting, its repair routed one net otherwise, and release 1.1 would
-no longer rebuild byte for byte.
+that setting through the hook file. At release 1.1 the ECO stage itself kept
+the default, since with the setting its repair routed one net otherwise and
+release 1.1 would no longer have rebuilt byte for byte. Since release 1.3,
+whose threshold passes give away the slack that the flow reads, the ECO
+stage times each input alone too. On the layout of sign-off run 8 it read
+setup at SS as +20.84 ps, against sign-off's +20.81 ps.
 
 At FF the flow's worst path is the output ``cmd_ready`` from the core reset
 synchronizer. The budget counts from the reference register's clock arrival,

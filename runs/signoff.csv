@@ -3,20 +3,21 @@ dsc,bench_idle_end_ns,6054
 dsc,bench_idle_start_ns,2054
 dsc,bench_latency_cycles,10
 dsc,bench_pixels_per_cycle,32
-dsc,cell_area_um2,7782.53
+dsc,cell_area_um2,7637.28
+dsc,cell_leakage_mw,0.436396
 dsc,core_area_um2,39960.9
 dsc,die_area_um2,41741
 dsc,excepted_endpoints,350
 dsc,exceptions,15
-dsc,hold_slack_ns,0.005043
+dsc,hold_slack_ns,0.005388
 dsc,latency_spread_cycles,0
 dsc,max_delays_ns,16
 dsc,period_ns,1
-dsc,power_mw,73.2108
-dsc,setup_slack_ns,0.049413
-dsc,synth_cells,44251
-dsc,timed_endpoints,31221
-dsc,wire_length_um,652034
+dsc,power_mw,72.5281
+dsc,setup_slack_ns,0.020813
+dsc,synth_cells,44483
+dsc,timed_endpoints,31225
+dsc,wire_length_um,655412
 dsc_halt,bench_idle_end_ns,6054
 dsc_halt,bench_idle_start_ns,2054
 dsc_halt,bench_latency_cycles,10

@@ -282,3 +282,83 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,783
      - ``release-1.2.rst``
+   * - trial-p3
+     - (working build)
+     - ECO stage, own checks
+     - +21.1
+     - 0
+     - +5.0
+     - 0
+     - -
+     - -
+     - ``power-recovery.rst``: chains along the tree and the threshold swap, pins moved by the placer
+   * - trial-p4
+     - (working build)
+     - ECO stage, own checks
+     - +19.2
+     - 0
+     - +5.1
+     - 0
+     - -
+     - -
+     - ``power-recovery.rst``: LVT clock tree, control paths below their band
+   * - trial-p11
+     - (working build)
+     - ECO stage, own checks
+     - +22.4
+     - 0
+     - +5.3
+     - 0
+     - -
+     - -
+     - ``power-recovery.rst``: release 1.1's pins, a size step before the swap
+   * - trial-p13
+     - (working build)
+     - ECO stage, own checks
+     - +22.8
+     - 0
+     - +5.1
+     - 0
+     - -
+     - -
+     - ``power-recovery.rst``: no size step, the control paths repaired first
+   * - trial-p14
+     - 75149af
+     - ECO stage, own checks, views; sign-off ``slack,power,goals,placement``
+     - +20.9
+     - 0
+     - +5.0
+     - 0
+     - -
+     - 7,645
+     - ``power-recovery.rst``: a second threshold pass to the control band; sign-off read hold at FF +4.985 ps
+   * - trial-p16
+     - d5c3162
+     - ECO stage, own checks, views; sign-off ``slack,power,goals,placement,electrical,clocks``
+     - +21.1
+     - 0
+     - +5.7
+     - 0
+     - -
+     - 7,637
+     - ``power-recovery.rst``: each scan output on its own buffer; cell leakage 0.616 mW, over its goal
+   * - trial-p17
+     - 16f30f8
+     - ECO stage, own checks, views; sign-off ``slack,power,goals,placement,electrical,clocks``
+     - +20.8
+     - 0
+     - +5.7
+     - 0
+     - -
+     - 7,637
+     - ``power-recovery.rst``: the threshold pass one cell at a time; the layout of sign-off run 8
+   * - trial-p18
+     - (working build)
+     - ECO stage, own checks
+     - +20.3
+     - 0
+     - +5.6
+     - 0
+     - -
+     - -
+     - ``power-recovery.rst``: combinational cells a size smaller one at a time; rejected

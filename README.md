@@ -8,143 +8,113 @@ leaves a 128-bit port exactly 10 cycles after its command, one run per cycle.
 The block is one flat ASAP7 macro at 1.0 GHz with eight 256x128 tile SRAMs and
 a 256x64 descriptor table, configured over APB.
 
-![Floorplan of the release 1.1 layout, whose base layers release 1.2 keeps: SRAMs named, standard cells coloured by unit, spare cell clusters in black, routing hidden (sign-off run 6)](runs/layout.png)
+![Floorplan of the release 1.3 layout: SRAMs named, standard cells coloured by unit, spare cell clusters in black, routing hidden (sign-off run 8)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from sign-off run 7 (`runs/signoff-run7.rst`), which built both
-levels of commit 8fa913d from a clean checkout: release 1.1, whose layout is
-byte for byte that of sign-off run 6 and of the release 1.1 run, and the
-release 1.2 ECO on it. The own checks ran on each layout in the same run.
-SRAM power and every figure that rests on it (power, IR drop) are estimates,
-because the SRAM models are abstracts with typical timing only, and sign-off
-counts the SRAM power twice over (below).
+Figures come from sign-off run 8 (`runs/signoff-run8.rst`), which built
+release 1.3 from a clean checkout of commit 4522d6a, and, for release 1.2, from
+sign-off run 7. The own checks ran on each layout in the same run. SRAM power
+and every figure that rests on it (power, IR drop) are estimates, because the
+SRAM models are abstracts with typical timing only, and sign-off counts the
+SRAM power twice over (below).
 
-| Target | Specification | Release 1.2 (run 7, `dsc_halt`) | Release 1.1 (run 7, `dsc`) |
+| Target | Specification | Release 1.3 (run 8) | Release 1.2 (run 7, `dsc_halt`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 30 checks (`frozen` among them) | SIGNOFF PASS, 29 checks |
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +49.4 ps | +49.4 ps |
-| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +5.0 ps (+14.2 ps at SS) | +5.0 ps (+16.3 ps at SS) |
-| Scan shift | 200 MHz, both clocks | setup slack +360.9 ps, hold +5.0 ps | the same |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +20.8 ps | +49.4 ps |
+| Hold | at FF, 8 ps uncertainty, 5% OCV | hold slack +5.4 ps (+15.2 ps at SS) | +5.0 ps (+14.2 ps at SS) |
+| Scan shift | 200 MHz, both clocks | setup slack +472.8 ps, hold +5.4 ps | +360.9 ps, +5.0 ps |
 | Throughput | 32 pixels per cycle | 32 | 32 |
 | Latency | 10 cycles, fixed | 10 in every run, spread 0 | the same |
 | Port budgets | 400, 500, 450 ps, APB and status 5 ns | met (sdc, constrained, slack) | met |
-| Port registers | within 30 ps of the mean arrival | port skew 12.2 ps | 12.3 ps |
-| Clock tree | (designed, see the specification) | `clk` 242.8 ps at SS, 149.5 ps at FF, skew 30.2 ps; the tree of release 1.1 | the same |
-| Size | about 50,000 placed cells, nine SRAMs | 55,188 placed cells, none added, moved or resized; 10 spare cells used | 55,188 placed cells, 555 of them spare (44,251 at synthesis) |
-| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.968 x 166.320 um (41,741 um2), 49.9% | the same |
-| Pins | on track in every allowed orientation | R0 and MY, all 575 signal pins on track and reached (orientation check) | the same |
-| Spare cells | about 1%, a cluster near every unit | 545 left tied in 37 clusters | 37 clusters, 555 cells, 1.01%, every unit within 40 um (70 um in the SRAM channels) |
-| Masks | (release 1.2: metal only) | 7 changed: M1 to M4, V1 to V3; base layers and V4 up those of release 1.1 | - |
-| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean; 22 nets routed again | met, DRC clean |
-| Static IR drop | within 3% per rail | VDD 1.58%, VSS 1.44% (estimate) | the same |
-| Power on the workload | (estimate) | 73.211 mW, leakage 1.965 mW | the same to 0.001 mW |
-| SLVT share | at most 35% of cells | 11.0% | 11.0% |
-| Idle power | at most 15% of full load | 10.7% (2.209 of 20.717 mW) | 10.6% (2.181 of 20.625 mW) |
-| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact, the used spare flop in its chain | 16 chains shifted bit-exact |
-| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% (12 bench runs) | 99.6%, 99.4%; 96.7% and 100% (9 runs) |
+| Port registers | within 30 ps of the mean arrival | port skew 13.3 ps | 12.2 ps |
+| Clock tree | (designed, see the specification) | `clk` 241.5 ps at SS, 149.4 ps at FF, skew 28.1 ps | 242.8 ps, 149.5 ps, skew 30.2 ps |
+| Size | about 50,000 placed cells, nine SRAMs | 52,706 placed cells, 555 of them spare (44,483 at synthesis) | 55,188 |
+| Outline | about 3:2, 46% at the start; die at most 41,750 um2 | die 250.968 x 166.320 um (41,741 um2), 49.6% | the same, 49.9% |
+| Pins | on track in every allowed orientation | release 1.1's abstract byte for byte; R0 and MY, all 575 signal pins on track and reached | the same |
+| Spare cells | about 1%, a cluster near every unit | 37 clusters, 555 cells, all tied | 545 tied, 10 used |
+| Routing | signals M1 to M7, supply M8 and M9 | met, no router marker, DRC clean | met |
+| Static IR drop | within 3% per rail | VDD 1.30%, VSS 1.44% (estimate) | VDD 1.58%, VSS 1.44% |
+| Power on the workload | (estimate) | 72.528 mW, leakage 1.597 mW | 73.211 mW, leakage 1.965 mW |
+| SLVT share | at most 35% of cells | 4.9% | 11.0% |
+| Idle power | at most 15% of full load | 9.0% (1.770 of 19.603 mW) | 10.7% (2.209 of 20.717 mW) |
+| Scan | 16 chains, every clock gate on `scan_en` | 16 chains shifted bit-exact | the same |
+| Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7% and 100% (12 bench runs) | the same |
+
+Release 1.3's own targets, against release 1.2 on the same scripts and the
+bench's own activity (*Power recovery for release 1.3* in
+`runs/power-recovery.rst`):
+
+| Figure | Release 1.2 (run 7) | Release 1.3 target | Release 1.3 (run 8) | Judged by |
+|---|---|---|---|---|
+| Standard-cell power at full load, SS | 20.717 mW | at most 19.4 mW | 19.603 mW, missed | own check `power-targets` |
+| Standard-cell power at idle, SS | 2.209 mW | at most 1.99 mW | 1.770 mW | own check `power-targets` |
+| Standard-cell leakage at sign-off's power corner (SS) | 0.804 mW | at least 25% lower, at most 0.603 mW | 0.436 mW (45.7% lower) | goal `cell_leakage_mw` |
+| Placed cells, spares included | 55,188 | at most 53,500 | 52,706 | goal `placed_cells` |
+| Functional setup slack at SS, datapath | +49.4 ps | at least +20 ps | +20.8 ps | goal `setup_slack_func_SS_ns` |
+| Setup slack at SS, control paths | 204.0, 94.9, 731.0, 732.3, 146.8 ps | 120 ps, or release 1.2's figure where lower | 127.0, 122.3, 729.8, 839.6, 131.9 ps | own check `control-slack` |
+| Hold slack at FF, `func` and `shift` | +5.0 ps | at least +5.0 ps | +5.4 ps | goals `hold_slack_*_FF_ns` |
+
+The control paths are the register file, command input, APB bridge, reset
+synchronizers and the ready, APB and status outputs, in that order, read as
+sign-off's timer reads them.
 
 ## Status
 
-Release 1.2 and release 1.1 are signed off: sign-off run 7 built both from a
-clean checkout of commit 8fa913d with an empty build folder and gave SIGNOFF
-PASS for each, in both modes at SS, TT and FF, and the own checks passed on
-each layout. The release run took commit 23dde2f, which carries that record,
-from an empty build folder and gave SIGNOFF PASS under the release bars for
-both, 30 checks for `dsc` and 31 for `dsc_halt`, with the same layouts
-(`runs/release-1.2.rst`), with nothing pending. Release 1.2 and release 1.1
-are described below. The run table and the record of each run that decided
-something are in `runs/`.
+Release 1.3 is signed off by sign-off run 8 from a clean checkout (SIGNOFF
+PASS). RELEASE13_STATUS One release 1.3 target stays open: standard-cell
+power at full load, 19.603 mW against at most 19.4 mW.
 
-The head carries `HALT_ON_ERROR` in the project's own sources instead of a
-patch: the register file since commit f3e68ea, and the model, the cases and
-the bench with its twelve runs since commit d1a357c. The sign-off command's
-function checks (`--only lock,design,bench,coverage,mutants`, as in CI)
-passed on these sources: all twelve bench runs, 99.6% of lines and 99.4% of branches, 29 of
-30 mutants (96.7%, survivor 19 as below) and 20 of 20 control mutants. No
-layout of these sources has been built or signed off yet, so the table above
-gives releases 1.2 and 1.1. Open items are listed in `tb/pending`.
+Closed by release 1.3:
 
-Closed by release 1.2: the firmware's request to stop a sequence at a
-sequence error, as `HALT_ON_ERROR`, made in metal only on release 1.1's base
-layers (sign-off run 7 and the release 1.2 run).
+- The standard-cell leakage fell by 45.7% (0.804 to 0.436 mW), the placed
+  cells by 2,482 (55,188 to 52,706), and full-load and idle power by 1.114
+  and 0.439 mW. Idle power meets its release 1.3 target.
+- Release 1.1's extra hold buffers were traced. No scan link within a clock
+  leaf needs one, and release 1.1 carried 0.57 buffers on each link between
+  leaves against release 1.0's 0.36. With the chains stitched along the tree,
+  88 hold buffers stay on scan inputs, against 1,956.
+- The flow's setup gap to sign-off at SS was traced to the layout tool's
+  timing of gate inputs that carry one signal, which the ECO stage, its
+  report and the control-path check now leave out.
+- `HALT_ON_ERROR` is in the project's own sources; the release 1.2 ECO's
+  files left the head, and each release rebuilds at its own commit.
 
-Open in release 1.2, or not checked:
+Open in release 1.3, or not checked:
 
-- Each net that the ECO touches is routed again whole, also where it only
-  gains a load. A branch from the old wiring would have left more of M2 to M4
-  as it was; the masks that change would be the same.
-- The ECO's scratch router reads the held wires as plain shapes and misses
-  end-of-line rules against them. A rule check of the spliced layout round
-  the touched nets stops the ECO on such a marker (it caught one, on a first
-  choice of the reset branch), and the fix is then a change of mapping by
-  hand (`runs/eco-halt.rst`).
-- The `expose_next` path to the ready registers lost 114 ps at SS to the new
-  gate on `write_ctrl` and keeps +81 ps in the flow's timing, above the
-  block's worst of +49.4 ps. Hold at SS fell from +16.3 to +14.2 ps on a new
-  path; hold at FF, which binds, is unchanged.
-- The ECO's abstract lists the supply pins first, where release 1.1's lists
-  them last, because the ECO's database is read back from DEF. The content is
-  the same.
-- `frozen` reports one cell added although no instance was added, moved or
-  resized; the likely reading is the spare flop that the ECO brings into the
-  logic, not traced further (`runs/signoff-run7.rst`).
-- Idle power rose by 0.028 mW (10.6% to 10.7% of full load) in the own
-  checks, cause not traced.
-- One command can still be taken after the erroneous one (none after a run
-  with no active sequence), as the interface states. The bench's meetings with
-  a register write each use one kind of error, and the `STATUS` meeting is
-  placed from the `CTRL` write's measured landing (*Testbench of the
-  die-shift compensator*, Limits of the bench).
-- Setting `EXPOSE` again while a halted sequence still drains does not
-  resume it, as in release 1.1 after any clear of exposure enable. The
-  interface states it; the bench does not drive that case.
-- Sign-off run 7's own checks ran the four-state reset check on the patched
-  RTL only; its run on the ECO netlist came with a later commit (745e37a) and
-  passed in the release run.
+- Standard-cell power at full load (19.603 mW against at most 19.4 mW)
+  misses release 1.3's target after five attempts: the threshold swap in
+  batches with the chains along the tree, an LVT clock tree, cells stepped
+  down a size in batches, the threshold swap one cell at a time (kept), and
+  cells stepped down a size one at a time (19.526 mW). The SLVT clock tree
+  and the flops' clock pins, which the plan keeps, limit it. It stands open
+  in `signoff/own_checks_open` (`runs/power-recovery.rst`).
+- Functional data inputs keep 560 hold buffers, over the plan's 445, and
+  SRAM inputs about 1,000 against release 1.2's 1,025. Neither was traced
+  further. Release 1.1's doubling on data inputs was traced as far as
+  showing that skew is not its cause.
+- The chains are longer (19.3 mm between flops against 10.0 mm).
+- Functional setup at SS passes by a narrow margin (+20.8 ps against at
+  least +20 ps), since the threshold passes give the slack beyond the band
+  to power.
+- Hold at FF is padded to 5.5 ps in the flow, since sign-off read a 5.15 ps
+  end of the flow at 4.985 ps. The ECO stage's notes print that margin
+  rounded to 6 ps.
+- The recipes for rebuilding releases 1.0 and 1.1 were not tried; the release
+  1.2 recipe was tried up to synthesis and the lock check.
 
-Closed since release 1.0:Closed since release 1.0:
-
-- An MY copy had 83 pins 8 nm off track; every pin is now on track in R0 and
-  MY, and a check in `make views` shows it (run 6).
-- The abstract named no symmetry, and its one-pitch clearance round each pin
-  broke M4's wide-metal spacing for a router reaching the pins; it now states
-  `SYMMETRY Y` and keeps 72 nm clear.
-- Sign-off's hold at FF was 0.5 ps under the ECO stage's 5 ps margin; run 6
-  reads +5.04 ps.
-- The netlist view kept taps and fillers; a timing netlist without them is
-  written and read once as a chip would.
-- The integration constraints took one reference register per mode across
-  both corners; there is now one file for each mode and corner.
-- The timing models covered `func` only; `shift` models are added.
-- The base layers held no spare cells; 37 clusters are now placed.
-
-What stays open, or was not checked:
+What stays open from earlier releases, or was not checked:
 
 - Sign-off counts the SRAM power twice over: it adds the specification's
   4 mW for each tile SRAM and 2 mW for the table to each SRAM's own Liberty
-  power. Run 6 gives 59.8 mW of SRAM power where the specification
-  counts 34 mW, so the total power (73.2 mW) and the IR drop on it are
-  pessimistic estimates.
+  power, so the total power and the IR drop on it are pessimistic estimates.
 - The spare flops run on the ungated clock, so the tree reaches them with 20
-  leaf buffers of their own. With those leaves they draw about 0.17 mW at SS,
-  and idle power rose from 9.4% to 10.6% of full load
-  (`runs/layout-1.1.rst`). The specification gives the reason.
-- Release 1.1 has 2,282 more placed cells than release 1.0: the 555 spare
-  cells, about 1,300 more hold buffers from the clock-tree stage's repair, 77
-  more tree leaves and about 500 more cells remapped by repair. The cause of
-  the extra hold buffers was not traced (`runs/layout-1.1.rst`).
-- Functional setup at SS fell from +52.5 to +49.4 ps and scan-shift setup
-  from +459.5 to +360.9 ps, both met. The worst shift path runs from
-  `rst_n` through the core reset synchronizer's bypass to `src_ready`.
-- The flow read functional setup 6.2 ps below sign-off at SS and 9.8 ps
-  below at FF. The SS part was the layout tool's delay for gate inputs that
-  carry one signal, which the ECO stage's report now leaves out; it reads
-  +49.36 ps against sign-off's +49.41 ps. The FF part, and the shift
-  difference, come from the reference register's early arrival, from which
-  the layout tool counts output budgets, where sign-off takes the late one.
-  The flow keeps that pessimistic reading (*Flow against sign-off timing*,
-  Release 1.1).
+  leaf buffers of their own, about 0.17 mW at SS. The specification gives
+  the reason.
+- The flow reads the FF and shift setup of the output ports from the
+  reference register's early arrival, where sign-off takes the late one, so
+  the flow is pessimistic there (*Flow against sign-off timing*, Release 1.1).
 - Cells of a unit in the 5.4 um channels beside the SRAMs lie up to 65.6 um
   from a spare cluster, since the channels hold no cluster.
 - The orientation check reaches each pin from outside the outline with one
@@ -159,26 +129,61 @@ What stays open, or was not checked:
   catch the same change one bit higher.
 - The Liberty models leave out the exceptions given with `-through` or `-to`,
   and are checked against the port budgets with 5 ps of tolerance.
-  `make model-compare` compares every port arc with flat timing of the
-  layout, without port drivers, at the slews and loads at which the models
-  were written. On the release 1.1 layout the committed models agree within
-  0.95 ps over 1,135 functional and 1,148 shift arcs at each corner. Neither
-  `make views` nor CI runs it.
-- M6 use over the inner SRAMs is 52% (west) and 56% (east) at global route,
-  a little above the plan's "about half" (finding R10).
 - M7 carries a supply strap pair every 21.6 um over the whole core, where the
   plan kept M7 for signals away from the SRAM row. The reason is in the
   specification and in `runs/signoff-run2.rst`.
 - The lane units and the window anchor sit in the south band, not in the
   north band of the plan, for the reason that the specification gives.
-- The DRC deck runs on a sample of 89 of the die's 442 windows, as the
-  sign-off command draws them. A full-window run was not made.
+- The DRC deck runs on a sample of the die's windows, as the sign-off command
+  draws them. A full-window run was not made.
 - A damage deeper than one inverted output was not tried on the strict
   equivalence job.
 
-The RTL is frozen at commit 700b94f (`runs/rtl-freeze.rst`) and is among the
-locked files: 44,251 cells and 6,308 um2 at synthesis, a core of
-246.67 x 162.00 um at 46% starting utilization.
+Release 1.3 changes the RTL of release 1.2's register file only by writing
+`HALT_ON_ERROR` natively: 44,483 cells at synthesis against 44,251.
+
+## Release 1.3
+
+Release 1.3 is a new base layout of the same block for the chip's next mask
+set, with less standard-cell power and fewer cells. Its function, registers,
+ports and limits are release 1.2's, with `HALT_ON_ERROR` now in the RTL, the
+model, the cases and the bench, and its abstract is release 1.1's, so it drops
+into the chip in place of release 1.2. Since its base layers are new, a chip
+that used release 1.1 or 1.2 changes every mask for it.
+
+The power comes from three changes to the flow, each traced first on the
+release 1.2 layout (`runs/power-recovery.rst`):
+
+- The scan chains are stitched again after the clock tree, through one clock
+  leaf after another and toward leaves clocked no later, so that shift-mode
+  hold repair has almost nothing to pad on the scan inputs
+  (`flow/scan_restitch.tcl`). Ports, chain count, balance and the
+  synchronizer links are as before.
+- Cells whose paths have setup slack beyond the band move to a higher
+  threshold on the same footprint, SLVT to LVT and LVT to RVT, flops among
+  them, before hold repair at the clock tree stage and again on the
+  extracted layout (`recover_power` in `flow/lib.tcl`). On the extracted
+  layout the cells that the batches leave are then tried one at a time
+  (`recover_power_each`), which took the cell leakage from 0.616 to
+  0.436 mW. The datapath keeps 20 ps at SS. The control paths (register file, command input, ready logic,
+  state machines, APB bridge), where a metal ECO would land, are repaired to
+  their own band first and keep at least 120 ps, or release 1.2's figure
+  where that is lower.
+- The clock tree keeps its SLVT buffers and the spare flops stay on the
+  ungated clock, as the plan says. An LVT tree was tried and saved 0.8 mW,
+  but added 80 ps of insertion delay and took the command input and the
+  ready outputs below their band.
+
+Every signal pin is placed from a table generated from release 1.1's
+abstract (`flow/pin_places.tcl`), because the pin placer moved pins on the
+new netlist. The ECO stage, its report and the control-path check time each
+gate input alone, as sign-off's timer does (*Flow against sign-off timing*,
+Release 1.1).
+
+Sign-off run 8 built release 1.3 from a clean checkout of commit 4522d6a and
+gave SIGNOFF PASS with 29 checks, and the own checks passed but for the
+full-load power target, which is listed open (`runs/signoff-run8.rst`).
+RELEASE13_RUN
 
 ## Release 1.2
 
@@ -346,12 +351,13 @@ cells to their plan (each check also on damaged inputs). It ends with a line
 |---|---|
 | `make synth` | synthesis at SS, `build/dsc/synth.v`, cells by unit |
 | `make floorplan place` | floorplan, power grid, scan flop swap, global placement, chain stitching and repair |
-| `make cts route finish eco gds` | clock tree, routing, fill, extraction, the ECO stage and its timing report, and the GDS |
+| `make cts route finish eco gds` | clock tree with the scan chains stitched again and power recovery, routing, fill, extraction, the ECO stage and its timing report, and the GDS |
 | `make views`, `make views-bad` | the views for chip integration in `build/dsc/views/`, each read back by its check, and the orientation check of the abstract; the checks on damaged views and on the release 1.0 abstract |
 | `make check-spares`, `make check-spares-bad` | the spare cell clusters of the latest layout against their plan; the check on damaged layouts |
 | `make equivalence`, `make equivalence-final` | the synthesized and placed netlists, and the final one, proved equal to the RTL |
 | `make signoff` | the design to GDS, its views, the sign-off command and the own checks; stops on a failure that the pending list does not hold. `SIGNOFF_ARGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
-| `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, clock at the port registers |
+| `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, release 1.3's power targets, clock at the port registers, setup of the control paths |
+| `make model-compare`, `make model-compare-bad` | each timing model's port arcs against flat timing of the layout at its corner; the same on a damaged model |
 | `make pictures layout-picture` | placement, density and congestion maps, and the README's picture |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds
@@ -359,7 +365,9 @@ every output and is never committed.
 
 The sign-off command measures most targets itself. The project's own checks
 (`make own-checks`) cover what it does not: the scan shift, the four-state
-reset check, utilization, SLVT share and idle power. They judge the ECO
+reset check, utilization, SLVT share, idle power and release 1.3's power
+targets, with a breakdown by kind, unit and threshold, and the setup slack of
+the control paths. They judge the ECO
 stage's layout. The clock-ports check reports the port-register arrivals on
 placement estimates; the sign-off `clocks` check judges them on the extracted
 layout.
@@ -381,4 +389,4 @@ layout.
 | `eco/` | notes on metal ECOs and the parts that a later one reuses |
 | `doc/` | specification, interface, integration notes, design review, testbench guide |
 | `runs/` | run table, run records, layout picture and report excerpts |
-| `views/` | abstract, timing models, integration constraints and spare cell report of release 1.1 (generated by `make views`) |
+| `views/` | abstract, timing models, integration constraints and spare cell report of release 1.3 (generated by `make views`) |
