@@ -63,7 +63,8 @@ sign-off's timer reads them.
 ## Status
 
 Release 1.3 is signed off by sign-off run 8 from a clean checkout (SIGNOFF
-PASS). RELEASE13_STATUS One release 1.3 target stays open: standard-cell
+PASS). The release run (`--release`) on the commit that carries that record is
+not yet recorded here. One release 1.3 target stays open: standard-cell
 power at full load, 19.603 mW against at most 19.4 mW.
 
 Closed by release 1.3:
@@ -183,7 +184,6 @@ Release 1.1).
 Sign-off run 8 built release 1.3 from a clean checkout of commit 4522d6a and
 gave SIGNOFF PASS with 29 checks, and the own checks passed but for the
 full-load power target, which is listed open (`runs/signoff-run8.rst`).
-RELEASE13_RUN
 
 ## Release 1.2
 
