@@ -186,6 +186,12 @@ input alone, and read the release 1.1 layout at +49.36 ps against sign-off's
 the layout tool counts output budgets; the flow keeps that pessimistic
 reading.
 
+On the layout of sign-off run 8 the ECO stage's report read setup at SS at
++20.84 ps against sign-off's +20.81 ps, and hold at SS at +15.07 against
++15.25 ps. At FF it read setup at +255.84 against +272.24 ps, and shift at
+SS at +465.19 against +472.81 ps, both on the pessimistic side for the
+reason above.
+
 The changes
 -----------
 
