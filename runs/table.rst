@@ -362,3 +362,23 @@ dash means that the stage was not reached or the figure not measured.
      - -
      - -
      - ``power-recovery.rst``: combinational cells a size smaller one at a time; rejected
+   * - signoff-run8
+     - 4522d6a
+     - sign-off of release 1.3, PASS
+     - +20.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,637
+     - ``signoff-run8.rst``
+   * - release-1.3
+     - 4a5e1a4
+     - sign-off of release 1.3 with release bars, PASS
+     - +20.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,637
+     - ``release-1.3.rst``

@@ -63,9 +63,11 @@ sign-off's timer reads them.
 ## Status
 
 Release 1.3 is signed off by sign-off run 8 from a clean checkout (SIGNOFF
-PASS). The release run (`--release`) on the commit that carries that record is
-not yet recorded here. One release 1.3 target stays open: standard-cell
-power at full load, 19.603 mW against at most 19.4 mW.
+PASS). The release run (`--release`) on commit 4a5e1a4, which carries that
+record, passed 30 checks with nothing pending, `record` among them, and
+rebuilt the same layout byte for byte (`runs/release-1.3.rst`). One
+release 1.3 target stays open: standard-cell power at full load, 19.603 mW
+against at most 19.4 mW.
 
 Closed by release 1.3:
 
@@ -183,7 +185,9 @@ Release 1.1).
 
 Sign-off run 8 built release 1.3 from a clean checkout of commit 4522d6a and
 gave SIGNOFF PASS with 29 checks, and the own checks passed but for the
-full-load power target, which is listed open (`runs/signoff-run8.rst`).
+full-load power target, which is listed open (`runs/signoff-run8.rst`). The
+release run on commit 4a5e1a4 passed under the release bars and rebuilt the
+layout byte for byte (`runs/release-1.3.rst`).
 
 ## Release 1.2
 
