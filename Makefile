@@ -471,6 +471,15 @@ power-targets:
 	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log \
 	  --load-target $(POWER_LOAD_TARGET) --idle-target $(POWER_IDLE_TARGET)
 
+# The power check on a copy of the layout with every cell outside the clock tree at RVT, timing aside,
+# which bounds what threshold swaps can still give
+BOUND_DIR ?= $(BUILD_DIR)/threshold-bound
+.PHONY: threshold-bound
+threshold-bound: $(BUILD_DIR)/eco.odb
+	@mkdir -p $(BOUND_DIR)
+	BOUND_SOURCE=$< BOUND_OUT=$(BOUND_DIR) $(LAYOUT) scripts/threshold_bound.tcl 2>&1 | tee $(BOUND_DIR)/bound.log
+	$(MAKE) --no-print-directory idle-power BUILD_DIR=$(BOUND_DIR) CHECK_STAGE=eco
+
 # Clock arrival at the port registers against the mean, at each corner
 clock-ports:
 	@mkdir -p $(CHECKS_DIR)/clock-ports
