@@ -452,6 +452,12 @@ Misses
   flops' clock pins (5.5 mW of internal power), and the control paths, which
   keep their slack for a later ECO. It stands open in
   ``signoff/own_checks_open``. Idle meets its target since trial p17.
+- ``make threshold-bound`` on the run 8 layout moves every cell outside the
+  clock tree, the clock gates and the spares to RVT (8,668 cells), timing
+  aside, and runs the same power check on that copy. It gives 19.126 mW at
+  full load and 1.498 mW at idle, so threshold swaps have at most 0.477 mW
+  left. Every cell that carries it was tried one at a time and took a path
+  below the band, or had less than 1 ps beyond it.
 - Trial p3, with the pins that the placer chose, started the datapath about
   3 ps looser than the layouts with release 1.1's pins and the control band.
 - The chains are longer (19.3 mm between flops against 10.0 mm).

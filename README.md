@@ -91,8 +91,11 @@ Open in release 1.3, or not checked:
   batches with the chains along the tree, an LVT clock tree, cells stepped
   down a size in batches, the threshold swap one cell at a time (kept), and
   cells stepped down a size one at a time (19.526 mW). The SLVT clock tree
-  and the flops' clock pins, which the plan keeps, limit it. It stands open
-  in `signoff/own_checks_open` (`runs/power-recovery.rst`).
+  and the flops' clock pins, which the plan keeps, limit it. Every cell
+  outside the clock tree at RVT, timing aside, would give 19.126 mW
+  (`make threshold-bound`), and the cells that still carry that 0.477 mW
+  lie on paths that the setup band holds. It stands open in
+  `signoff/own_checks_open` (`runs/power-recovery.rst`).
 - Functional data inputs keep 560 hold buffers, over the plan's 445, and
   SRAM inputs about 1,000 against release 1.2's 1,025. Neither was traced
   further. Release 1.1's doubling on data inputs was traced as far as
