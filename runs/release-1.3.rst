@@ -26,4 +26,5 @@ The open own check is the full-load power target of release 1.3 (19.603 mW
 against at most 19.4 mW), listed in ``signoff/own_checks_open``. The sign-off
 command does not measure that figure, so its release bars do not judge it.
 
-The commits after 4a5e1a4 change documents alone.
+The commits after 4a5e1a4 change documents, and add the ``threshold-bound``
+target and its script, which no build or sign-off step runs.
