@@ -460,7 +460,8 @@ Misses
   below the band, or had less than 1 ps beyond it.
 - Trial p3, with the pins that the placer chose, started the datapath about
   3 ps looser than the layouts with release 1.1's pins and the control band.
-- The chains are longer (19.3 mm between flops against 10.0 mm).
+- The chains are longer (19.3 mm between flops on trial p14, against
+  10.0 mm). Their length was not measured again on the final layout.
 - Setup at SS closes at +20.8 ps in sign-off, within a picosecond of its
   goal, since the threshold passes give every picosecond beyond the band to
   power.

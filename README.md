@@ -100,7 +100,8 @@ Open in release 1.3, or not checked:
   SRAM inputs about 1,000 against release 1.2's 1,025. Neither was traced
   further. Release 1.1's doubling on data inputs was traced as far as
   showing that skew is not its cause.
-- The chains are longer (19.3 mm between flops against 10.0 mm).
+- The chains are longer (19.3 mm between flops on trial p14, against
+  10.0 mm). Their length was not measured again on the final layout.
 - Functional setup at SS passes by a narrow margin (+20.8 ps against at
   least +20 ps), since the threshold passes give the slack beyond the band
   to power.
