@@ -90,12 +90,12 @@ Open in release 1.3, or not checked:
   misses release 1.3's target after five attempts: the threshold swap in
   batches with the chains along the tree, an LVT clock tree, cells stepped
   down a size in batches, the threshold swap one cell at a time (kept), and
-  cells stepped down a size one at a time (19.526 mW). The SLVT clock tree
-  and the flops' clock pins, which the plan keeps, limit it. Every cell
-  outside the clock tree at RVT, timing aside, would give 19.126 mW
-  (`make threshold-bound`), and the cells that still carry that 0.477 mW
-  lie on paths that the setup band holds. It stands open in
-  `signoff/own_checks_open` (`runs/power-recovery.rst`).
+  cells stepped down a size one at a time (19.526 mW, trial p18). The SLVT
+  clock tree and the flops' clock pins, which the plan keeps, limit it.
+  Every cell outside the clock tree at RVT, timing aside, would give 19.126
+  mW on the run 8 layout (`make threshold-bound`), and the cells that still
+  carry that 0.477 mW lie on paths that the setup band holds. It stands open
+  in `signoff/own_checks_open` (`runs/power-recovery.rst`).
 - Functional data inputs keep 560 hold buffers, over the plan's 445, and
   SRAM inputs about 1,000 against release 1.2's 1,025. Neither was traced
   further. Release 1.1's doubling on data inputs was traced as far as
@@ -106,8 +106,19 @@ Open in release 1.3, or not checked:
   least +20 ps), since the threshold passes give the slack beyond the band
   to power.
 - Hold at FF is padded to 5.5 ps in the flow, since sign-off read a 5.15 ps
-  end of the flow at 4.985 ps. The ECO stage's notes print that margin
-  rounded to 6 ps.
+  end of the flow at 4.985 ps on trial p14. The ECO stage's notes print that
+  margin rounded to 6 ps.
+- During the one-cell-at-a-time threshold pass the flow's worst path fell
+  from 21.1 to 20.9 ps, below the 22 ps band, although the take-back should
+  hold the band. A flop that moves to RVT changes its clock leaf's load and
+  so the other flops' arrival, which the take-back does not look for. That
+  is the likely cause, and it was not traced.
+- The own checks' misses stand in `signoff/own_checks_open`, which `make
+  own-checks` reads, and not in `signoff/pending`, because the sign-off
+  command stops with an error when that file stands beside the locked
+  `tb/pending` ("there are two lists of open items"). The locked list's one
+  row, `*`, has nothing failing under it in release 1.3, and it stays as
+  locked.
 - The recipes for rebuilding releases 1.0 and 1.1 were not tried; the release
   1.2 recipe was tried up to synthesis and the lock check.
 
