@@ -22,7 +22,8 @@ set scenes [define_routed_scenes final]
 
 # Give the datapath's slack beyond its band to power on the extracted wires, as at the clock tree
 # stage. Threshold swaps keep each footprint, so the wires stay.
-set held [concat [spare_flops] [control_cells]]
+set control [control_cells]
+set held [concat [spare_flops] $control]
 unset_dont_use $rvt_flops
 set recovered [recover_power $datapath_band_routed $held {SL L}]
 incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
@@ -30,7 +31,7 @@ incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
 # at theirs. The batches left sign-off's cell leakage at 0.616 mW on the layout of trial p16, over the
 # goal of 0.603 mW.
 incr recovered [recover_power_each $datapath_band_routed $held {SL L}]
-incr recovered [recover_power_each $control_band_routed [spare_flops] {SL L} [control_cells]]
+incr recovered [recover_power_each $control_band_routed [spare_flops] {SL L} $control]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

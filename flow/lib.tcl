@@ -405,22 +405,7 @@ proc report_setup_bands {label} {
 # cells given as held keep theirs.
 proc recover_power {band held steps} {
   set block [ord::get_db_block]
-  set skip [dict create]
-  foreach cell $held {
-    dict set skip [get_full_name $cell] 1
-  }
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_* $master] || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
-        [string match spare_* $name] || [dict exists $skip [string map {\\ {}} $name]]} {
-      continue
-    }
-    if {![drives_clock $inst]} {
-      lappend candidates $inst
-    }
-  }
+  set candidates [threshold_candidates [name_set $held]]
   set total 0
   set changed [dict create]
   set margins {80 50 30 15 5}
@@ -467,6 +452,30 @@ proc recover_power {band held steps} {
     incr total $step_changed
   }
   return $total
+}
+
+# Instances whose threshold power recovery may change: kit cells other than clock tree cells, clock
+# gates, ties, taps, fillers and spares, and none whose name is in the dict skip
+proc threshold_candidates {skip} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $master] && ![regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] &&
+        ![string match spare_* $name] && ![dict exists $skip [string map {\\ {}} $name]] && ![drives_clock $inst]} {
+      lappend candidates $inst
+    }
+  }
+  return $candidates
+}
+
+# A dict of the cells' full names, for lookup
+proc name_set {cells} {
+  set names [dict create]
+  foreach cell $cells {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
 }
 
 # Whether an instance drives a clock net
@@ -528,24 +537,16 @@ proc take_back_below {band changed_var} {
 # stay as they are; with only given, no other cell is tried.
 proc recover_power_each {band held steps {only {}}} {
   set block [ord::get_db_block]
-  set skip [dict create]
-  foreach cell $held {
-    dict set skip [get_full_name $cell] 1
-  }
-  set allowed [dict create]
-  foreach cell $only {
-    dict set allowed [get_full_name $cell] 1
-  }
+  set skip [name_set $held]
+  set allowed [name_set $only]
   set total 0
   foreach step $steps {
     set trials {}
-    foreach inst [$block getInsts] {
+    foreach inst [threshold_candidates $skip] {
       set name [$inst getName]
-      set plain [string map {\\ {}} $name]
       set master [[$inst getMaster] getName]
-      if {[next_master $master $step] eq "" || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] ||
-          [string match spare_* $name] || [dict exists $skip $plain] ||
-          ([llength $only] > 0 && ![dict exists $allowed $plain]) || [drives_clock $inst]} {
+      if {[next_master $master $step] eq "" ||
+          ([llength $only] > 0 && ![dict exists $allowed [string map {\\ {}} $name]])} {
         continue
       }
       set slack [instance_slack $inst]

@@ -7,12 +7,9 @@ source flow/lib.tcl
 # timing aside. The power of this copy bounds what threshold swaps can still give.
 read_db $::env(BOUND_SOURCE)
 read_corner_libraries
-set block [ord::get_db_block]
 set moved 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor] || [string match spare_* [$inst getName]] ||
-      [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master] || [drives_clock $inst]} {
+foreach inst [threshold_candidates [dict create]] {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavor]} {
     continue
   }
   set target [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
