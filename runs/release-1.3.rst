@@ -26,5 +26,9 @@ The open own check is the full-load power target of release 1.3 (19.603 mW
 against at most 19.4 mW), listed in ``signoff/own_checks_open``. The sign-off
 command does not measure that figure, so its release bars do not judge it.
 
-The commits after 4a5e1a4 change documents, and add the ``threshold-bound``
-target and its script, which no build or sign-off step runs.
+The commits after 4a5e1a4 change documents, add the ``threshold-bound``
+target and its script, which no build or sign-off step runs, and move the
+power recovery's choice of cells into one procedure. A rebuild with that
+change (working build p19, from synthesis) gave the clock-tree and final
+databases of run 8 byte for byte. No whole sign-off was run on the final
+head.
