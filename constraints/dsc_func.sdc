@@ -1,7 +1,8 @@
 # Die-shift compensator, functional mode
 
-# Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# Clocks, the core period from the grade table
+source constraints/dsc_grade.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Scan shift and test mode are held off in functional operation
@@ -69,7 +70,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # the case analysis above. Bound each reset to one period of its own clock: a reset that falls one
 # period before an edge then reaches every synchronizer, and the ready outputs within their budget
 # outside, by that edge.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # The APB reset gets one APB period on the same terms
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 # An asynchronous assertion has no hold or removal requirement against either clock
@@ -79,9 +80,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Every crossing goes through a two-stage synchronizer or carries data that the source holds stable
 # until the synchronized handshake samples it. Bound the data to one core period so that it settles
 # before that sample and the first synchronizer stages keep their resolution time.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound applies from the APB side into the core
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks have no phase relation, so a hold check between them is meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # The same holds from the APB side into the core

@@ -49,7 +49,7 @@ set table_master [$table getMaster]
 set table_width [expr {double([$table_master getWidth]) / $dbu}]
 set table_height [expr {double([$table_master getHeight]) / $dbu}]
 
-# Size the center column for the window and crossbar at the density of the design review's finding R13
+# Measure the window and crossbar, which the center column holds
 set center_cell_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -58,18 +58,19 @@ foreach inst [$block getInsts] {
     set center_cell_area [expr {$center_cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set center_width [expr {$center_cell_area / ($center_density * $sram_height)}]
 
-# Widen the core if the row, with the table SRAM upright at its end, needs more than the outline
-set row_width [expr {2 * $outer_channel + 8 * $sram_width + $table_width + 7 * $pin_channel + $center_width}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-if {$row_width > $core_width} {
-  set core_width $row_width
-}
-# Snap the width to 8 sites (9 M5 tracks) and the height to 8 rows (45 M4 tracks)
-set core_width [snap_up $core_width 0.432]
-set core_height [snap_up [expr {$core_area / $core_width}] 2.16]
-set center_width [expr {$core_width - ($row_width - $center_width)}]
+# The outline, rows and SRAM places are release 1.1's at both grades, since the chip's abstract
+# stays that release's: deriving them from the synthesized area would step the height or the width
+# on a 2% rise (design review of the 1.2 GHz grade plan, F2). The synthesized area is held to the
+# starting utilization by the floorplan check instead.
+set core_width $release_core_width
+set core_height $release_core_height
+set row_width [expr {2 * $outer_channel + 8 * $sram_width + $table_width + 7 * $pin_channel}]
+set center_width [expr {$core_width - $row_width}]
+puts [format "Starting utilization %.1f%% of the release 1.1 core, window and crossbar %.1f%% of the center column" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * $center_cell_area / ($center_width * $sram_height)}]]
+set row_width [expr {$row_width + $center_width}]
 puts [format "Core %.2f x %.2f um (%.2f:1), SRAM row %.2f um with a center column of %.2f um for %.0f um2 of window and crossbar" \
   $core_width $core_height [expr {$core_width / $core_height}] $row_width $center_width $center_cell_area]
 

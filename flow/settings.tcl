@@ -11,8 +11,12 @@ foreach vt {L R SL} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
 
-# Build folder and constraints
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dsc"}]
+# Grade, build folder and constraints. The grade's period is set in constraints/dsc_grade.sdc.
+if {![info exists ::env(DSC_GRADE)] || $::env(DSC_GRADE) ni {dsc dsc_fast}} {
+  error "DSC_GRADE must name the grade, dsc or dsc_fast"
+}
+set grade $::env(DSC_GRADE)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$grade"}]
 set func_sdc constraints/dsc_func.sdc
 
 # Threads, fixed so that results repeat
@@ -25,9 +29,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFL* SDFL* DFFHQx4* DFF*
 # HB delay cells, freed for hold repair at the SRAM inputs, where one replaces several buffers
 set hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 
-# Floorplan size and outline
+# Floorplan size and outline: release 1.1's core at both grades, 246.672 x 162.000 um inside a
+# margin of 2.16 um, planned at 46% starting utilization and about 3:2
 set target_utilization 0.46
-set aspect_ratio 1.5
+set release_core_width 246.672
+set release_core_height 162.000
 set core_margin 2.16
 
 # SRAM row and channels, in um
@@ -36,9 +42,6 @@ set table_sram fakeram_256x64
 set pin_channel 5.4
 set outer_channel 5.4
 set row_halo 1.08
-# Size the center column for 42% at synthesis: repair grows the window and crossbar by about 15%,
-# which leaves them under half of the column at placement
-set center_density 0.42
 
 # Pin layers. North and south pins stay on M5 alone, since no mirrored placement puts both M5 and M7
 # pins on their tracks (offsets of 12 and 16 nm on pitches of 48 and 64 nm).
@@ -79,6 +82,15 @@ set control_band_placed 110
 # and at the ECO stage on the extraction, timed as sign-off times it, with the control band there
 set datapath_band_routed 22
 set control_band_routed 125
+
+# The 1.2 GHz grade's datapath target is +10 ps, and its control paths keep no band of their own:
+# a metal ECO on that grade is timed at it, so they take the datapath's band
+if {$grade eq "dsc_fast"} {
+  set datapath_band_placed 10
+  set datapath_band_routed 14
+  set control_band_placed $datapath_band_placed
+  set control_band_routed $datapath_band_routed
+}
 set rvt_flops {SDF*_ASAP7_75t_R}
 
 # Clock tree: SLVT buffers for a short insertion delay, clusters sized for the dense center column
