@@ -6,7 +6,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-BUILD_DIR ?= build/dsc
+# The grade: dsc (1.0 GHz) or dsc_fast (1.2 GHz), each with its build folder and sign-off configuration
+GRADE ?= dsc
+ifeq ($(filter $(GRADE),dsc dsc_fast),)
+$(error GRADE must be dsc or dsc_fast)
+endif
+DSC_GRADE := $(GRADE)
+export DSC_GRADE
+BUILD_DIR ?= build/$(GRADE)
 RTL_FILES ?= rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(LAYOUT_HOOKS)
@@ -28,7 +35,7 @@ INPUTS_groute = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/groute
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ echo "grade $(GRADE)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v
@@ -290,7 +297,7 @@ bump-sites: $(BUILD_DIR)/floorplan.def scripts/bump_sites.py
 # Constraints and taps of the placed design, by the sign-off command
 EARLY_OUT ?= $(BUILD_DIR)/signoff-early
 early: $(BUILD_DIR)/place.def
-	signoff run signoff/dsc.toml --early $< --out $(EARLY_OUT)
+	signoff run signoff/$(GRADE).toml --early $< --out $(EARLY_OUT)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.v
@@ -381,9 +388,16 @@ KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asa
 POWER_DIR = $(CHECKS_DIR)/idle-power
 CHECK_SPEF ?= $(BUILD_DIR)/$(CHECK_STAGE)_SS.spef
 
-# Release 1.3 targets: standard-cell power at full load and at idle, SS, in mW
+# Power targets of each grade: standard-cell power at full load and at idle, SS, in mW. The 1.2 GHz
+# grade's full-load target is release 1.2's energy per run at its clock, and its idle power is held
+# to the specification's share of full load alone.
+ifeq ($(GRADE),dsc)
 POWER_LOAD_TARGET ?= 19.4
 POWER_IDLE_TARGET ?= 1.99
+else
+POWER_LOAD_TARGET ?= 24.9
+POWER_IDLE_TARGET ?=
+endif
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -393,7 +407,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  elif grep -q "^dsc-$$check " signoff/own_checks_open 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in signoff/own_checks_open"; \
+	  elif grep -q "^$(GRADE)-$$check " tb/pending 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in tb/pending"; \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$open open, $$failed failed"; \
@@ -469,7 +483,7 @@ power-targets:
 	@test -f $(POWER_DIR)/workload.json || { echo "power-targets: FAIL, cannot run: no reports of the idle-power check in $(POWER_DIR)"; exit 2; }
 	python3 scripts/idle_power.py --idle $(POWER_DIR)/idle --workload $(POWER_DIR)/workload \
 	  --idle-log $(POWER_DIR)/idle.log --workload-log $(POWER_DIR)/workload.log \
-	  --load-target $(POWER_LOAD_TARGET) --idle-target $(POWER_IDLE_TARGET)
+	  --load-target $(POWER_LOAD_TARGET) $(if $(POWER_IDLE_TARGET),--idle-target $(POWER_IDLE_TARGET))
 
 # The power check on a copy of the layout with every cell outside the clock tree at RVT, timing aside,
 # which bounds what threshold swaps can still give
@@ -497,19 +511,32 @@ clock-ports:
 CONTROL_DAMAGE ?=
 control-slack:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; CONTROL_DB=$(CHECK_DB) CONTROL_SPEF=$(CHECK_SPEF) CONTROL_DAMAGE=$(CONTROL_DAMAGE) $(LAYOUT) scripts/control_slack.tcl \
+	@status=0; CONTROL_DB=$(CHECK_DB) CONTROL_SPEF=$(CHECK_SPEF) CONTROL_DAMAGE=$(CONTROL_DAMAGE) CONTROL_GRADE=$(GRADE) $(LAYOUT) scripts/control_slack.tcl \
 	  > $(CHECKS_DIR)/control-slack.log 2>&1 || status=$$?; \
 	grep "^control-slack" $(CHECKS_DIR)/control-slack.log || echo "control-slack: FAIL, no result"; \
 	exit $$status
 
-# The design from RTL to GDS with its views, then the sign-off command and the own checks. The
-# sign-off command stops the target on a failure that the pending list does not hold, and so do the
-# own checks.
+# The design from RTL to GDS with its views, then the sign-off command and the own checks, for one
+# grade with signoff-grade and for both with signoff. Both grades are built side by side, and
+# signed off one after the other. The sign-off command stops the target on a failure that the
+# pending list does not hold, and so do the own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff:
+GRADES := dsc dsc_fast
+.PHONY: signoff signoff-grade build-grade $(GRADES:%=build-%)
+build-grade:
 	$(MAKE) synth floorplan place cts route finish eco gds views
-	signoff run signoff/dsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+$(GRADES:%=build-%): build-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* build-grade > build/$*.log 2>&1 \
+	  || { tail -20 build/$*.log; echo "signoff: the $* build failed, see build/$*.log"; exit 1; }
+
+signoff-grade:
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 	$(MAKE) x-check-netlist
+
+signoff:
+	@mkdir -p build
+	$(MAKE) -j 2 $(GRADES:%=build-%)
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) BUILD_DIR=build/$(grade) signoff-grade && ) true

@@ -16,6 +16,12 @@ foreach name {CONTROL_DB CONTROL_SPEF} {
 set band 120.0
 set release_1_2 {u_regs 204.0 u_cmd_in 94.9 u_apb_bridge 731.0 resets 732.3 ports 146.8}
 
+# The 1.2 GHz grade keeps no band of its own for the control paths: a metal ECO on that grade is
+# timed at it. Its figures are reported against a bar of zero.
+if {[info exists ::env(CONTROL_GRADE)] && $::env(CONTROL_GRADE) eq "dsc_fast"} {
+  set band 0.0
+}
+
 # Read the layout at SS with its extraction, the constraints counting from the built tree
 read_db $::env(CONTROL_DB)
 read_libraries
