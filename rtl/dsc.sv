@@ -126,6 +126,8 @@ module dsc
   dsc_cmd_in u_cmd_in (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
     .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
@@ -154,6 +156,8 @@ module dsc
   dsc_tile_writer u_tile_writer (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .src_valid          (src_valid),
     .src_ready          (src_ready),

@@ -5,6 +5,8 @@ module dsc_cmd_in
 (
   input  logic           clk,
   input  logic           reset_n,
+  input  logic           rst_n,
+  input  logic           scan_mode,
   input  logic           scan_en,
 
   // North port
@@ -49,6 +51,7 @@ module dsc_cmd_in
 
   command_t command;
   logic cmd_ready_q;
+  logic ready_reset_n;
   logic accept;
   logic command_clk;
   logic announce_clk;
@@ -83,8 +86,18 @@ module dsc_cmd_in
 
   assign command = command_t'(cmd_data);
 
-  // Gate the port with the core reset
-  assign cmd_ready = cmd_ready_q & reset_n;
+  // Gate the port with a reset of its own
+  // A copy of the core reset synchronizer sits beside the pin, so that the gate does not wait for
+  // the core reset from across the die. It asserts with rst_n and releases on the same edge as
+  // the core reset.
+  dsc_reset_sync u_ready_reset (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (ready_reset_n)
+  );
+
+  assign cmd_ready = cmd_ready_q & ready_reset_n;
   assign accept = cmd_valid & cmd_ready;
 
   // Classify the offered command

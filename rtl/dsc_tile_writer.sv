@@ -5,6 +5,8 @@ module dsc_tile_writer
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     rst_n,
+  input  logic                     scan_mode,
   input  logic                     scan_en,
 
   // West port
@@ -33,6 +35,7 @@ module dsc_tile_writer
 );
 
   logic src_ready_q;
+  logic ready_reset_n;
   logic accept;
   logic fill_buffer;
   logic fill_buffer_next;
@@ -50,8 +53,18 @@ module dsc_tile_writer
   logic [1:0] west_clk;
   logic [1:0] east_clk;
 
-  // Gate the port with the core reset
-  assign src_ready = src_ready_q & reset_n;
+  // Gate the port with a reset of its own
+  // A copy of the core reset synchronizer sits beside the pin, so that the gate does not wait for
+  // the core reset from across the die. It asserts with rst_n and releases on the same edge as
+  // the core reset.
+  dsc_reset_sync u_ready_reset (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n       (ready_reset_n)
+  );
+
+  assign src_ready = src_ready_q & ready_reset_n;
   assign accept = src_valid & src_ready;
 
   // Move to the other buffer after beat 511
