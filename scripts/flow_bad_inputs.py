@@ -108,10 +108,10 @@ def run_case(name, damage, expected, netlist, out):
     os.makedirs(build)
     shutil.copy2(netlist, os.path.join(build, "synth.v"))
     environment = {key: value for key, value in os.environ.items()
-                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "BUILD_DIR")}
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "BUILD_DIR", "GRADE", "DSC_GRADE")}
     start = time.time()
     with open(os.path.join(folder, "flow.log"), "w") as log:
-        status = subprocess.run(["make", "-C", folder, "BUILD_DIR=build/dsc", "-o", "build/dsc/synth.v",
+        status = subprocess.run(["make", "-C", folder, "GRADE=dsc", "BUILD_DIR=build/dsc", "-o", "build/dsc/synth.v",
                                  "floorplan", "place"],
                                 stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
                                 env=environment).returncode
