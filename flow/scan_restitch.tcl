@@ -244,33 +244,76 @@ foreach link $core_links {
 lappend chains $chain
 lappend chains [concat {*}[dict get $ordered pclk]]
 
-# End no chain on a port register: its scan output would stand for the port's inverse in the timing
-# model and load the port's path. Swap the last link with the nearest earlier one that ends otherwise.
-set reordered {}
-foreach chain $chains {
-  set links_of_chain {}
+# Split each chain into its links, a synchronizer's first stage with its second
+proc links_of {chain} {
+  set links {}
   set link {}
   foreach inst $chain {
     lappend link $inst
     if {![regexp {\.u_\w*sync\w*\.stage1} [$inst getName]]} {
-      lappend links_of_chain $link
+      lappend links $link
       set link {}
     }
   }
-  set last [expr {[llength $links_of_chain] - 1}]
-  if {[port_register [lindex $links_of_chain end end]]} {
-    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-      if {![port_register [lindex $links_of_chain $i end]]} {
-        set swap [lindex $links_of_chain $i]
-        lset links_of_chain $i [lindex $links_of_chain $last]
-        lset links_of_chain $last $swap
-        break
-      }
+  return $links
+}
+set chain_links [lmap chain $chains { links_of $chain }]
+
+# Centre of a port's pin
+proc pin_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+}
+
+# End each chain on a flop beside its scan output pin, whose path in functional mode then keeps its
+# budget without a string of buffers (design review of the 1.2 GHz grade plan, F1). The flop nearest
+# the pin among the links of the chains of its clock changes places with the chain's last link; a
+# synchronizer link, a spare flop, which a metal ECO may take, a port register, whose scan output would stand for the port's inverse in the
+# timing model, and an end already chosen do not move. The chain lengths stay as they were.
+set chosen [dict create]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set pin [pin_place "scan_out\[$index\]"]
+  set group [list $apb_chain]
+  if {$index != $apb_chain} {
+    set group {}
+    for {set other 0} {$other < $apb_chain} {incr other} {
+      lappend group $other
     }
   }
-  lappend reordered [concat {*}$links_of_chain]
+  set candidates {}
+  foreach other $group {
+    set position 0
+    foreach link [lindex $chain_links $other] {
+      if {[llength $link] == 1 && ![dict exists $chosen [lindex $link 0]]} {
+        lappend candidates [list [distance $pin [place_of [lindex $link 0]]] $other $position]
+      }
+      incr position
+    }
+  }
+  set last [expr {[llength [lindex $chain_links $index]] - 1}]
+  set found 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate gap other position
+    set flop [lindex $chain_links $other $position 0]
+    if {[string match spare_* [$flop getName]] || [port_register $flop]} {
+      continue
+    }
+    if {[llength [lindex $chain_links $index $last]] != 1 && $other != $index} {
+      continue
+    }
+    set old_end [lindex $chain_links $index $last]
+    lset chain_links $index $last [list $flop]
+    lset chain_links $other $position $old_end
+    dict set chosen $flop 1
+    set found 1
+    puts [format "Scan restitch: chain %2d ends on %s, %.1f um from scan_out\[%d\]" $index [$flop getName] $gap $index]
+    break
+  }
+  if {!$found} {
+    error "no flop can end chain $index beside its scan output"
+  }
 }
-set chains $reordered
+set chains [lmap links $chain_links { concat {*}$links }]
 
 # Take every scan input and chain end off its net
 foreach inst $flops {
