@@ -20,18 +20,17 @@ foreach command $routed_timing_commands {
 }
 set scenes [define_routed_scenes final]
 
-# Give the datapath's slack beyond its band to power on the extracted wires, as at the clock tree
-# stage. Threshold swaps keep each footprint, so the wires stay.
+# Give the datapath's slack beyond its band to power on the extracted wires, one cell at a time,
+# and then the control cells' beyond theirs. Threshold swaps keep each footprint, so the wires stay.
+# The batch passes of the clock tree stage are not run again here: on the 1.0 GHz grade's finished
+# layout they changed the standard-cell leakage at SS by 1.3 uW of 391 uW on top of this pass.
 set control [control_cells]
 set held [concat [spare_flops] $control]
-unset_dont_use $rvt_flops
-set recovered [recover_power $datapath_band_routed $held {SL L}]
-incr recovered [recover_power $control_band_routed [spare_flops] {SL L}]
-# Then the cells that the batches left, one at a time: the datapath at its band, and the control cells
-# at theirs. The batches left sign-off's cell leakage at 0.616 mW on the layout of trial p16, over the
-# goal of 0.603 mW.
-incr recovered [recover_power_each $datapath_band_routed $held {SL L}]
+set recovered [recover_power_each $datapath_band_routed $held {SL L}]
 incr recovered [recover_power_each $control_band_routed [spare_flops] {SL L} $control]
+
+# Take back what still holds a path below the band
+incr recovered [expr {-[restore_band $datapath_band_routed]}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 

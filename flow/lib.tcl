@@ -451,7 +451,27 @@ proc recover_power {band held steps} {
     puts "Power recovery: $step_changed cells from $step to the next threshold, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
     incr total $step_changed
   }
+  note_changed $changed
   return $total
+}
+
+# Keep each changed cell's master from before the stage's first pass, for the last take-back
+proc note_changed {changed} {
+  dict for {name master} $changed {
+    if {![dict exists $::threshold_changed $name]} {
+      dict set ::threshold_changed $name $master
+    }
+  }
+}
+set ::threshold_changed [dict create]
+
+# After the last pass, take back every cell that any pass of the stage changed on a path below the
+# band, on its nets or on the clock leaves of its registers. A pass takes back only its own cells,
+# and a path that a later pass slowed can run through cells of an earlier one.
+proc restore_band {band} {
+  set taken [take_back_below $band ::threshold_changed]
+  puts "Power recovery: $taken cells taken back to keep the band of $band ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+  return $taken
 }
 
 # Instances whose threshold power recovery may change: kit cells other than clock tree cells, clock
@@ -505,6 +525,13 @@ proc take_back_below {band changed_var} {
         if {[llength $net] > 0} {
           set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]]
         }
+        # A register's leaf mates load its clock, so their thresholds move its arrival
+        foreach cell [get_cells -quiet -of_objects $pin] {
+          set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+          if {[llength $clock_pin] > 0 && [llength [set leaf [get_nets -quiet -of_objects $clock_pin]]] > 0} {
+            set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $leaf]]]
+          }
+        }
         foreach cell $cells {
           set name [get_full_name $cell]
           set inst [$block findInst $name]
@@ -534,7 +561,10 @@ proc take_back_below {band changed_var} {
 # tries the cells that are left one at a time, from the most slack down: each moves to the next
 # threshold and stays there only if the paths through it keep the band. The take-back above then
 # catches paths that a changed input load slowed without running through the cell. Cells in held
-# stay as they are; with only given, no other cell is tried.
+# stay as they are; with only given, no other cell is tried. Flops stay too: a flop's clock pin
+# loads its leaf, so a flop at another threshold moves the arrival at the leaf's other flops, which
+# neither the trial nor the take-back looks at (the worst path fell 0.2 ps below the band so on the
+# release 1.3 layout).
 proc recover_power_each {band held steps {only {}}} {
   set block [ord::get_db_block]
   set skip [name_set $held]
@@ -545,7 +575,7 @@ proc recover_power_each {band held steps {only {}}} {
     foreach inst [threshold_candidates $skip] {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if {[next_master $master $step] eq "" ||
+      if {[next_master $master $step] eq "" || [regexp {^S?DFF?} $master] ||
           ([llength $only] > 0 && ![dict exists $allowed [string map {\\ {}} $name]])} {
         continue
       }
@@ -566,6 +596,7 @@ proc recover_power_each {band held steps {only {}}} {
     }
     set tried [llength $trials]
     set kept [expr {[dict size $changed] - [take_back_below $band changed]}]
+    note_changed $changed
     puts "Power recovery, cell by cell: $kept of $tried cells from $step to the next threshold at a band of $band ps, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
     incr total $kept
   }
