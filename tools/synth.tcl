@@ -46,8 +46,19 @@ set_design_rules -same_polarity
 # Keep the units' names on their cells
 set_keep_hierarchy -all -across
 
+# Take the grade's core period from the grade table, which stops on a missing or unknown grade
+source constraints/dsc_grade.sdc
+
 read_rtl -top dsc {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/dsc_func.sdc
+
+# Stop unless the constraints gave the grade's core clock, since an SDC command that fails here is
+# only a warning (SDC-002)
+set core_clock [get_clocks -quiet clk]
+if {[llength $core_clock] != 1 || abs([get_property [lindex $core_clock 0] period] - $core_period) > 0.001} {
+  error "the constraints did not give clk the $::env(DSC_GRADE) grade's period of $core_period ps"
+}
+puts "Core clock: $core_period ps, grade $::env(DSC_GRADE)"
 
 synthesize -stages $build_dir/synth_stages
 report_results
