@@ -313,6 +313,17 @@ equivalence-final: $(BUILD_DIR)/eco.v
 equivalence-bad: $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.v
 	$(EQUIVALENCE) --netlist $(BUILD_DIR)/place.v --hints $(BUILD_DIR)/synth_stages --out $(BUILD_DIR)/equivalence/place-bad --damage $(RTL_FILES)
 
+# Worst setup path to each end of a stage at SS, grouped by the pipeline's edges, the units beside it
+# and the port groups, as the grade trial lists them
+TRIAL_STAGE ?= cts
+TRIAL_DIR ?= $(BUILD_DIR)/trial
+.PHONY: trial-paths
+trial-paths: $(BUILD_DIR)/$(TRIAL_STAGE).odb
+	@mkdir -p $(TRIAL_DIR)
+	TRIAL_DB=$< TRIAL_OUT=$(TRIAL_DIR)/$(TRIAL_STAGE)_paths.txt $(if $(filter eco final,$(TRIAL_STAGE)),TRIAL_SPEF=$(BUILD_DIR)/$(TRIAL_STAGE)_SS.spef) \
+	  $(LAYOUT) scripts/trial_paths.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.log 2>&1 || { tail -5 $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.log; exit 1; }
+	python3 scripts/trial_paths.py $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.txt --title "$(GRADE), $(TRIAL_STAGE) stage" | tee $(TRIAL_DIR)/$(TRIAL_STAGE)_classes.txt
+
 # Proof that the loader's product mutant cannot reach an output, with damaged copies that must fail
 PROOF_DIR ?= build/proof
 .PHONY: mutant-proof
