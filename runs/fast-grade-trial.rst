@@ -1,0 +1,200 @@
+1.2 GHz grade trial
+===================
+
+The trial took release 1.3's RTL (commit 124acd9) through the head's flow at
+833 ps, with the outline, rows and SRAM places of release 1.1, up to the clock
+tree and then to the ECO stage, before any RTL change. It measured whether the
+grade fits the fixed abstract, and which path classes limit it. The classes
+come from ``make GRADE=dsc_fast trial-paths``, which times the worst path to
+every end at SS and groups the ends by the edges of the pipeline table in the
+specification, by the units beside that pipeline and by port group, with the
+port budgets counted from the mean clock arrival at the registers, as sign-off
+counts them.
+
+Area
+----
+
+Synthesis at 833 ps stays within the bounds that the fixed abstract allows, so
+no less aggressive target was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz (head, equal to release 1.3)
+     - 1.2 GHz trial
+     - Bound
+   * - Standard-cell area at synthesis
+     - 6,325.4 um2
+     - 6,422.6 um2
+     - about 6,842 um2
+   * - Window and crossbar at synthesis
+     - 1,673.5 um2
+     - 1,691.6 um2
+     - about 2,000 um2
+   * - Cells at synthesis
+     - 44,483
+     - 45,433
+     - -
+   * - Starting utilization of release 1.1's core
+     - 45.7%
+     - 45.9%
+     - 46 +/- 1%
+
+Synthesis's own estimate missed 833 ps by 242 ps (1,000 ps by 209 ps at the
+other grade), with the region loader's partial product sum (``partial`` to
+``product``) as its latest path.
+
+Paths before repair
+-------------------
+
+Placement's setup repair started from -286.9 ps of worst slack over 1,190 ends.
+Its rounds reached these classes in turn, and it ended at -5.7 ps with 1.8% more
+area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst end as repair reached it
+     - Class
+     - Worst slack
+   * - ``g_lane[29].u_lane_unit.in_tile``
+     - edge n+3, lane units
+     - -286.9 ps
+   * - ``u_region_loader.product[42]``
+     - region loader, own schedule
+     - -225.3 ps
+   * - ``u_run_base.row_base[25]``
+     - edge n+2, run base
+     - -106.3 ps
+   * - ``u_run_base.stage1_row_y_term[3][22]``
+     - edge n+1, run base row terms
+     - -29.6 ps
+   * - ``cmd_ready``
+     - ports, run commands
+     - -22.0 ps
+   * - ``src_ready``
+     - ports, source stream
+     - -17.5 ps (left after the last round)
+
+Paths after the clock tree
+--------------------------
+
+After the tree, with the ports' budgets taken from the mean arrival and before
+hold repair, every class met 833 ps on placement wires (3,434 ends within
+300 ps of slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends
+     - Worst slack
+     - Worst path
+   * - edge n+1, run base row terms
+     - 246
+     - +11.4 ps
+     - ``u_cmd_in.run_buffer`` to ``u_run_base.stage1_column_y_term``
+   * - edge n+2, run base lane-0 terms
+     - 143
+     - +5.8 ps
+     - ``stage1_row_offset`` to ``row_base[50]``
+   * - edge n+3, lane units
+     - 512
+     - +2.2 ps
+     - ``stage2_region`` to ``source_column``
+   * - edge n+4, window anchor
+     - 46
+     - +3.8 ps
+     - ``source_row`` to ``stage4_row_group``
+   * - edge n+5, bank addresses
+     - 214
+     - +11.2 ps
+     - ``stage5_column_step`` to ``anchor_unserved``
+   * - edge n+6, SRAM inputs
+     - 69
+     - +40.5 ps
+     - ``east_write_buffer`` to a tile SRAM address
+   * - edge n+7, window and select
+     - 451
+     - +13.9 ps
+     - ``steer_row_parity`` to ``window_pixels``
+   * - edge n+8, crossbar
+     - 129
+     - +11.7 ps
+     - ``window_pixels`` to ``lane_pixels``
+   * - edge n+9, packer
+     - 117
+     - +71.0 ps
+     - ``lane_error`` to ``pack_data``
+   * - region loader, own schedule
+     - 664
+     - +3.6 ps
+     - ``word_origin`` to ``partial_high_bound``
+   * - ports, run commands
+     - 82
+     - +7.4 ps
+     - core reset synchronizer to ``cmd_ready``
+   * - ports, source stream
+     - 264
+     - +7.8 ps
+     - core reset synchronizer to ``src_ready``
+   * - ports, pixel port
+     - 130
+     - +60.6 ps
+     - ``pix_data[63]``
+   * - ports, scan in ``func``
+     - 30
+     - +11.4 ps
+     - ``scan_in[13]`` to a scan input; outputs from +20.9 ps (``scan_out[0]``)
+
+The command input's tile field (``cmd_data[61:54]``) kept +27.8 ps to the
+sequence state, and the run flag (``cmd_data[63]``) +7.7 ps to ``cmd_ready_q``,
+with the compare in the accept cycle as it stands. The fixed window and
+crossbar cycles kept +13.9 and +11.7 ps. Repair reached these figures with
+SLVT and larger cells, and the trial routed to +10.8 ps of setup and +5.5 ps of
+hold at the ECO stage in the flow's timing.
+
+What changed, and why
+---------------------
+
+The classes that the plan expected to fail (the loader's sums, the run base's
+row terms, the tile compare, the window cycle) all met after repair, so none of
+them was rewritten: the pipeline table, the latency and the command
+classification stay as they were. The worst class that depends on the design
+rather than on repair was the ready outputs, whose gate took the core reset
+from its synchronizer across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Class it fixes
+     - Before
+     - After
+   * - Each ready output gated by a reset synchronizer of its own beside its
+       pin (design review F1)
+     - ports, run commands and source stream
+     - control band at the tree: ports -2.0 ps before control repair (1.2 GHz),
+       131.9 ps (1.0 GHz, release 1.3)
+     - ports +70.4 ps (1.2 GHz), 179.6 ps (1.0 GHz), both before control repair
+   * - Each scan chain ends on the flop nearest its ``scan_out`` pin (F1)
+     - ports, scan in ``func``
+     - chain ends anywhere along the tree
+     - core chains end 8 to 18 um from their pins, the APB chain 85 to 89 um
+   * - Each port's own net held through repair
+     - sign-off's port buffers
+     - ``rst_n`` and ``src_valid`` without a buffer at 1.2 GHz
+     - every switching port buffered
+   * - Outline, rows and SRAMs from release 1.1 (F2)
+     - die area and abstract
+     - derived from the synthesized area
+     - release 1.1's at both grades
+
+The third change came from a first sign-off reading of the second trial
+layout (``--only design,slack,clocks,sdc,constrained,exceptions,electrical``),
+which passed slack at +12.1 ps of setup and +5.0 ps of hold and failed
+``electrical`` on the two unbuffered ports.
+
+Not checked in the trial: power, IR drop, the decks and the views. Those are
+judged in the sign-off runs of release 2.0.
