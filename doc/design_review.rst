@@ -209,7 +209,7 @@ plan. R1 to R6 came from the work on it.
    * - P4
      - The lock now holds release 1.3's bench, so a checkout of an older release beside it stops at the lock check.
      - medium
-     - An older release is rebuilt in a clone whose parent folder holds no locked files (README, Rebuilding an earlier release).
+     - An older release is rebuilt in a clone whose parent folder holds no locked files (*Releases of the die-shift compensator*, Rebuilding an earlier release).
      - The release 1.2 recipe, tried as far as its synthesis and lock check
    * - P5
      - A gate on the spare flops saves about 0.07 mW, under half of what was counted, so the idle target rests on leakage.
