@@ -78,7 +78,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
   }
   if {[sta::worst_slack -min] < $hold_margin} {
     free_hold_cells
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin {*}$hold_repair_options
   }
 
   # Resize hold cells that drive too long a wire, such as one write data bit into two SRAMs
