@@ -9,8 +9,10 @@ from the source tile at the position that the affine map of its region (a die
 or a stretch region between dies) gives. The redistribution routing between
 dies then stretches to meet them.
 
-The block is hardened in ASAP7 as one flat macro with nine SRAMs and closed at
-1.0 GHz at the SS corner. Its links are plain valid/ready streams and an APB
+The block is hardened in ASAP7 as one flat macro with nine SRAMs, in two
+grades from the same RTL: ``dsc`` closed at 1.0 GHz and ``dsc_fast`` at
+1.2 GHz (833 ps), both at the SS corner. The grades share the abstract, the
+pipeline and every budget outside the core period. Its links are plain valid/ready streams and an APB
 slave. The ports, command format, arithmetic and registers are given in the
 interface document (*Interface of the die-shift compensator*). This document
 gives the structure, the clocking, the floorplan and the budgets behind them.
@@ -24,7 +26,7 @@ Targets
    * - Item
      - Target
    * - Core clock ``clk``
-     - 1.0 GHz, 30 ps setup and 8 ps hold uncertainty
+     - 1.0 GHz (``dsc``) or 1.2 GHz (``dsc_fast``), 30 ps setup and 8 ps hold uncertainty
    * - APB clock ``pclk``
      - 100 MHz, asynchronous, 300 ps setup uncertainty
    * - Corners
@@ -62,7 +64,7 @@ Clocks, resets and modes
      - Function
      - In ``shift``
    * - ``clk``
-     - Core clock, 1.0 GHz. Every register of the data path and every SRAM.
+     - Core clock, 1.0 GHz, or 1.2 GHz in the fast grade. Every register of the data path and every SRAM.
      - 200 MHz, chains 0 to 14
    * - ``pclk``
      - APB clock, 100 MHz, asynchronous to ``clk``. Only the APB bridge, the core-reset flag and the status outputs.
@@ -83,7 +85,10 @@ Each ready output (``cmd_ready``, ``src_ready``, ``apb_pready``) is the AND of
 its register and the domain's synchronized reset. The synchronized reset falls
 with the raw reset, so no transfer completes on the edge at which the logic
 behind the port resets. This gate is the one exception to the rule that ports
-are driven by registers.
+are driven by registers. The two core-domain ready outputs each take the reset
+from a copy of the core reset synchronizer beside their pin, which releases on
+the same edge as the core's, so that the gate's path to the pin stays short at
+1.2 GHz.
 
 All configuration lives in the core domain. A register access crosses from
 ``pclk`` by a four-phase request and acknowledge through two-stage
@@ -228,7 +233,10 @@ may move among edges n+1 to n+5. Every run takes the same path, including runs
 that are sequence errors, so the latency is the same for all.
 
 At SS a register's clock-to-output and setup take about 100 ps. With 30 ps of
-uncertainty and 5% derate, a stage leaves about 800 ps for logic and wire.
+uncertainty and 5% derate, a stage leaves about 800 ps for logic and wire at
+1.0 GHz and about 650 ps at 1.2 GHz. The fast grade keeps the same edges:
+its layout's repair closes the run base, lane and region loader stages in
+place (*1.2 GHz grade trial* in the run records).
 
 Window
 ------
