@@ -246,3 +246,66 @@ plan. R1 to R6 came from the work on it.
      - medium
      - The cells that are left move up a threshold one at a time at the ECO stage, each kept only where its paths keep the band.
      - ``goals`` (``cell_leakage_mw``) of sign-off run 8
+
+Release 2.0 change
+------------------
+
+Release 2.0 adds the 1.2 GHz grade ``dsc_fast`` beside the 1.0 GHz grade,
+from one RTL and one flow (*1.2 GHz grade trial* in
+``runs/fast-grade-trial.rst``). Cases F1 to F5 were set with the plan. G1 to
+G4 came from the work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The ready gates take the core reset from its synchronizer across the die, and chains stitched along the tree end far from the south pins, so ``cmd_ready``, ``src_ready`` and eight ``scan_out`` pins miss their budgets at 833 ps.
+     - high
+     - Each ready output's gate takes a reset synchronizer of its own beside its pin, asserted by ``rst_n``. Every chain ends on the flop nearest its ``scan_out`` pin, at both grades.
+     - The trial's port groups (ready outputs -2.0 ps before repair, +70.4 ps after the change); ``slack`` and ``constrained`` of both grades' sign-off; ``crossings`` for the new synchronizers; bench, coverage and mutants unchanged
+   * - F2
+     - Deriving the core from the synthesized area steps the outline on a 2% rise and breaks the locked die area and the abstract.
+     - high
+     - The outline, rows and SRAM places are release 1.1's at both grades. Synthesis is held to the bounds (cells about 6,842 um2, window and crossbar about 2,000 um2).
+     - The trial's area table (6,422.6 and 1,691.6 um2 at 833 ps), ``check-floorplan``, ``goals`` (die area) and ``rebuilt`` (abstract) at both grades
+   * - F3
+     - Registering the command before it is classified fails the locked bench on a short tile and on a halting error.
+     - high
+     - The tile compare and the run and last flags stay in the accept cycle. The trial showed them met after repair, so the classification was not changed.
+     - The trial's command input (+27.8 ps on the tile field, +7.7 ps on the run flag); the locked bench's short tiles and halt runs
+   * - F4
+     - The region loader runs its own schedule, so moving work among edges n+1 to n+5 does not reach it.
+     - low
+     - Only in-place changes were allowed. The trial showed the loader met after repair (+3.6 ps at the tree), so its adders were not changed.
+     - The trial's region loader class; the bench's announcement runs
+   * - F5
+     - The command-input figure came from release 1.1.
+     - low
+     - Corrected in the plan.
+     - The trial's measurement
+   * - G1
+     - At 833 ps setup repair took out the buffers behind ``rst_n`` and ``src_valid``, and sign-off's port-buffer check failed on both.
+     - medium
+     - Each port's own net is held through repair, so its buffer stays.
+     - ``electrical`` of the fast grade's sign-off
+   * - G2
+     - The one-cell threshold pass let the worst path fall below its band (22 to 19.8 ps at 1.0 GHz, 14 to 12.0 ps at 1.2 GHz), because each pass takes back only the cells that it changed itself.
+     - high
+     - After the last pass every cell that the stage changed on a path below the band goes back, with the clock leaves of the path's registers looked at too. Flops stay out of the one-cell pass, and the ECO stage's batch passes go.
+     - The ECO stage's band at both grades in the flow's log; ``goals`` (setup) of both grades' sign-off
+   * - G3
+     - The ECO stage's hold repair put a 122 ps hold cell on the table SRAM's address at 833 ps and left setup at +10.3 ps, against a +10 ps target.
+     - high
+     - Hold repair keeps a setup margin (12 ps at 1.2 GHz, 21 ps at 1.0 GHz).
+     - The ECO's setup at 833 ps, +17.9 ps with the margin; ``goals`` (setup) of the fast grade's sign-off
+   * - G4
+     - Synthesis only warns where an SDC command fails, so a missing or unknown grade would have synthesized without a core clock.
+     - medium
+     - Synthesis reads the grade table itself and stops unless ``clk`` has the grade's period.
+     - A synthesis run with an unknown grade, which stopped
