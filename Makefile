@@ -175,6 +175,7 @@ kit_libs = $(subst _SS_,_$(1)_,$(foreach vt,L R SL,$(sort $(wildcard $(KIT_LIB_D
 view_model = $(VIEWS_DIR)/dsc_$(if $(filter shift,$(1)),shift_)$(2).lib
 check_lef = python3 scripts/check_lef.py $(VIEWS_DIR)/dsc.lef --def $(BUILD_DIR)/eco.def --netlist $(VIEWS_DIR)/dsc.v
 check_liberty = python3 scripts/check_liberty.py $(call view_model,$(1),$(2)) --mode $(1) --corner $(2) --sdc $(VIEWS_DIR)/dsc_$(1)_$(2).sdc \
+  --limits signoff/$(GRADE).limits.toml --config signoff/$(GRADE).toml \
   --driver-lib $(call port_driver_lib,$(2)) --work $(VIEWS_DIR)/check_$(1)_$(2)$(3)
 check_netlist = python3 scripts/check_netlist.py $(1) --corner $(3) --sdc $(VIEWS_DIR)/dsc_$(2)_$(3).sdc --spef $(VIEWS_DIR)/dsc_$(3).spef \
   --lib $(call kit_libs,$(3)) --timer "$(LAYOUT)" --expected $(NETLIST_READ_EXPECTED) --work $(VIEWS_DIR)/netlist_$(2)_$(3)$(4)
@@ -342,13 +343,13 @@ ci:
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
-	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v
+	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(GRADE).limits.toml
 
 # The same check on damaged copies of the placed design, each of which it must fail
 check-floorplan-bad: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
 	@for damage in turn-sram pin-side plain-flop supply-layer utilization halo; do \
 	  status=0; \
-	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --perturb $$damage \
+	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(GRADE).limits.toml --perturb $$damage \
 	    > $(BUILD_DIR)/check_floorplan_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-floorplan: $$damage caught"; grep MISS $(BUILD_DIR)/check_floorplan_$$damage.txt | head -2; \
@@ -379,8 +380,9 @@ pictures: $(BUILD_DIR)/place.def
 
 # The README's picture: the floorplan of the last stage, with the standard cells coloured by unit
 LAYOUT_PICTURE_DEF ?= $(or $(wildcard $(BUILD_DIR)/eco.def),$(BUILD_DIR)/final.def)
+LAYOUT_PICTURE ?= runs/layout$(if $(filter dsc_fast,$(GRADE)),-fast).png
 layout-picture: $(LAYOUT_PICTURE_DEF)
-	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $< runs/layout.png
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $< $(LAYOUT_PICTURE)
 
 clean:
 	rm -rf $(BUILD_DIR)

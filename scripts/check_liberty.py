@@ -219,7 +219,16 @@ def check(args):
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CannotRun(f"cannot read the limits or the configuration: {error}")
     windows = budgets(limits, args.mode, bits)
-    unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry.get("names", [])}
+    # Unread inputs, from the configuration and the files that it includes
+    allowed = list(config.get("allow", []))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        try:
+            with open(path, "rb") as source:
+                allowed += tomllib.load(source).get("allow", [])
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise CannotRun(f"cannot read the included file {path}: {error}")
+    unread = {name for entry in allowed if entry.get("what") == "unread_input" for name in entry.get("names", [])}
 
     # Integration constraints for a top with the model
     sdc, dropped, delays, constants, clocks = integration_constraints(read_text(args.sdc), args.cell, arrivals)
