@@ -82,9 +82,11 @@ incr recovered [recover_power $control_band_placed [spare_flops] {SL L}]
 set_dont_use $dont_use_cells
 report_setup_bands cts_after
 
-# Repair hold with the HB delay cells freed
+# Repair hold with the HB delay cells freed, padding only the ends that miss. Padding the ends that
+# meet narrowly as well took 1,860 cells here on the 1.0 GHz grade, and the ECO stage pads to its
+# own margin on the extracted wires anyway.
 free_hold_cells
-repair_timing -hold
+repair_timing -hold {*}$hold_repair_options
 
 # Repair slew and hold in turn until both are met. The HB1 cells that hold repair puts on the write
 # data pins of two SRAMs switch too slowly (up to 414 ps against 320), and mending them costs hold.
@@ -94,7 +96,7 @@ while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] 
     error "slew, load or fanout limits still broken after [expr {$rounds - 1}] rounds of repair"
   }
   repair_design
-  repair_timing -hold
+  repair_timing -hold {*}$hold_repair_options
 }
 puts "Hold repair: slew, load and fanout met after $rounds more rounds"
 set hold_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells - $setup_cells}]

@@ -59,26 +59,33 @@ report_checks -path_delay max -group_path_count 20 -format end > $build_dir/eco_
 
 # Take the fillers out for the edits
 remove_fillers
-if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
+set bare [bare_ports]
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0 || [llength $bare] > 0} {
   # Note the cells as they stand, to hold them in place later
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Repair on the extracted wires
+  # Repair on the extracted wires, after a buffer for each port that setup repair left without one
   global_route -start_incremental
+  foreach port $bare {
+    set name [regsub -all {\W} $port _]
+    insert_buffer -net $port -buffer_cell $port_driver_cell -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+    puts "ECO: buffer added behind port $port"
+  }
   if {$electrical > 0} {
     free_test_ports
     repair_design
     read_scene_constraints
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup
+  # A port buffer added here slows its path, which the repair then takes back to the margin
+  if {$setup_slack < 0 || [llength $bare] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
   }
   if {[sta::worst_slack -min] < $hold_margin} {
     free_hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin {*}$hold_repair_options
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin {*}$hold_repair_options
   }
 
   # Resize hold cells that drive too long a wire, such as one write data bit into two SRAMs

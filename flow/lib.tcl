@@ -634,3 +634,22 @@ proc instance_slack {inst} {
   }
   return $worst
 }
+
+# Ports whose net meets logic with no buffer between, which setup repair leaves where it takes out a
+# port's buffer for slack (rst_n and src_valid at 833 ps). Clock ports and supplies are left out.
+proc bare_ports {} {
+  set bare {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getName] in {clk pclk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$port getName]
+        break
+      }
+    }
+  }
+  return $bare
+}

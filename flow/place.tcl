@@ -104,14 +104,6 @@ foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
 }
 
-# Hold each port's own net, so that setup repair keeps the buffer behind it. At 833 ps repair took
-# out the buffers of rst_n and src_valid, and sign-off wants a buffer at every port that switches.
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$port getName] ni {clk pclk}} {
-    $net setDoNotTouch 1
-  }
-}
 repair_design
 detailed_placement
 

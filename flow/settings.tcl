@@ -84,9 +84,9 @@ set control_band_placed 110
 set datapath_band_routed 23
 set control_band_routed 125
 
-# Setup slack that the ECO's hold repair keeps: at 833 ps it put a 122 ps hold cell on the table
-# SRAM's address and left the path at +10.3 ps, where the target is +10 ps
-set hold_repair_setup_margin 21
+# Setup slack that the ECO's repairs keep: at 833 ps its hold repair put a 122 ps hold cell on the
+# table SRAM's address and left the path at +10.3 ps, where the target is +10 ps
+set eco_setup_margin 21
 
 # The 1.2 GHz grade's datapath target is +10 ps, and its control paths keep no band of their own:
 # a metal ECO on that grade is timed at it, so they take the datapath's band
@@ -95,7 +95,7 @@ if {$grade eq "dsc_fast"} {
   set datapath_band_routed 18
   set control_band_placed $datapath_band_placed
   set control_band_routed $datapath_band_routed
-  set hold_repair_setup_margin 12
+  set eco_setup_margin 12
 }
 set rvt_flops {SDF*_ASAP7_75t_R}
 
