@@ -253,7 +253,11 @@ def main():
     kept = [name for name, part in parts.items() if part.master.startswith("DFFASR")]
     enabled = scan_enabled(design, parts)
     report.check(not plain and scan, "scan flops", f"{len(scan)} scan flops, {len(plain)} plain flops left{': ' + ', '.join(plain[:3]) if plain else ''}")
-    report.check(len(kept) <= 8, "flops with asynchronous reset", f"{len(kept)} left as they are (reset synchronizers)")
+    # Only the stages of the reset synchronizers keep their asynchronous reset: the core's, the APB
+    # side's, the bridge's core-reset flag and the ready outputs' own copies, two stages each
+    strays = [name for name in kept if not re.search(r"(reset_sync|reset_flag|ready_reset)\.stage[12]\b", name)]
+    report.check(not strays and len(kept) <= 10, "flops with asynchronous reset",
+                 f"{len(kept)} left as they are (reset synchronizers){', not a synchronizer stage: ' + ', '.join(strays[:3]) if strays else ''}")
     missing = [name for name in scan if name not in enabled]
     report.check(not missing, "scan enable", f"{len(scan) - len(missing)} of {len(scan)} scan flops have SE on scan_en")
     stitched = {inst for net, members in design.nets.items() for inst, pin in members if pin == "SI"}
