@@ -530,26 +530,40 @@ control-slack:
 	exit $$status
 
 # The design from RTL to GDS with its views, then the sign-off command and the own checks, for one
-# grade with signoff-grade and for both with signoff. Both grades are built side by side, and
-# signed off one after the other. The sign-off command stops the target on a failure that the
-# pending list does not hold, and so do the own checks.
+# grade with signoff-grade and for both with signoff. Both grades are built side by side and signed
+# off one after the other, the 1.0 GHz grade's own checks running beside the 1.2 GHz grade's
+# sign-off. The sign-off command stops the target on a failure that the pending list does not
+# hold, and so do the own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 GRADES := dsc dsc_fast
-.PHONY: signoff signoff-grade build-grade $(GRADES:%=build-%)
+.PHONY: signoff signoff-grade signoff-run grade-checks build-grade $(GRADES:%=build-%) $(GRADES:%=signoff-run-%) $(GRADES:%=grade-checks-%)
 build-grade:
 	$(MAKE) synth floorplan place cts route finish eco gds views
+
+signoff-run:
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+grade-checks:
+	$(MAKE) own-checks
+	$(MAKE) x-check-netlist
+
+signoff-grade: signoff-run
+	$(MAKE) grade-checks
 
 $(GRADES:%=build-%): build-%:
 	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* build-grade > build/$*.log 2>&1 \
 	  || { tail -20 build/$*.log; echo "signoff: the $* build failed, see build/$*.log"; exit 1; }
 
-signoff-grade:
-	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) own-checks
-	$(MAKE) x-check-netlist
+$(GRADES:%=signoff-run-%): signoff-run-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* signoff-run
+
+$(GRADES:%=grade-checks-%): grade-checks-%:
+	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* grade-checks
 
 signoff:
 	@mkdir -p build
-	$(MAKE) -j 2 $(GRADES:%=build-%)
-	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) BUILD_DIR=build/$(grade) signoff-grade && ) true
+	$(MAKE) -j 2 build-dsc build-dsc_fast
+	$(MAKE) signoff-run-dsc
+	$(MAKE) -j 2 -O grade-checks-dsc signoff-run-dsc_fast
+	$(MAKE) grade-checks-dsc_fast
