@@ -440,6 +440,10 @@ sign-off configurations that it was signed off with.
      - 03febcc
      - ``dsc`` (release 1.1), then the ECO ``dsc_halt``
      - ``runs/release-1.2.rst``
+   * - 1.3
+     - 124acd9
+     - ``dsc``
+     - ``runs/release-1.3.rst``
 
 The release 1.2 run was made on commit 23dde2f. The commits after it, up to
 03febcc, change documents and the ECO's checks, and a rebuild on them gave the
@@ -485,6 +489,13 @@ folder.
      - ``lock`` N/A, ``design`` 14 of 14 passed, ``SIGNOFF PARTIAL`` (exit 0)
    * - ``make halt-src``, then ``signoff run signoff/dsc_halt.toml --only lock,design --out ...``
      - 12 bench runs in the patched copy, ``lock`` N/A, ``design`` 14 of 14 passed, ``SIGNOFF PARTIAL`` (exit 0)
+
+The release 1.3 recipe was tried the same way, in a fresh clone of 124acd9
+whose parent folder held nothing else, with ``build`` linked to an empty
+folder. ``make synth`` gave 44,483 cells and 6,325.4 um2, a netlist byte for
+byte that of sign-off run 8, and ``signoff lock`` gave ``LOCK N/A`` (exit 0).
+``signoff run signoff/dsc.toml --only lock,design`` gave ``lock`` N/A,
+``design`` 14 of 14 passed and ``SIGNOFF PARTIAL`` (exit 0).
 
 The layout, the views and the whole sign-off of an earlier release were not
 run this way, and neither was ``--release``, which refuses ``--only``. Whether
