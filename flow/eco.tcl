@@ -34,9 +34,10 @@ incr recovered [expr {-[restore_band $datapath_band_routed]}]
 set_dont_use $dont_use_cells
 report_setup_bands eco
 
-# Find what fails. Hold counts as failing below a margin of 5.5 ps: the chip's flat timing can take
-# 5 ps from the block's hold, and sign-off read an end that the flow left at 5.15 ps at 4.99 ps.
-set hold_margin 5.5
+# Find what fails. Hold counts as failing below a margin of 6.5 ps: the chip's flat timing can take
+# 5 ps from the block's hold, and sign-off reads the SRAM write-data ends up to 0.6 ps below the
+# flow (4.92 ps where the flow left 5.48 ps on the release 2.0 layout at 1.0 GHz).
+set hold_margin 6.5
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 free_test_ports
