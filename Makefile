@@ -401,6 +401,12 @@ KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asa
 POWER_DIR = $(CHECKS_DIR)/idle-power
 CHECK_SPEF ?= $(BUILD_DIR)/$(CHECK_STAGE)_SS.spef
 
+# The core period of the grade, from the grade table of the constraints, for the power runs' bench
+BENCH_PERIOD_NS := $(shell awk '$$1 == "$(GRADE)" && $$3 == "set" { print $$5 / 1000 }' constraints/dsc_grade.sdc)
+ifeq ($(BENCH_PERIOD_NS),)
+$(error no core period for the grade $(GRADE) in constraints/dsc_grade.sdc)
+endif
+
 # Power targets of each grade: standard-cell power at full load and at idle, SS, in mW. The 1.2 GHz
 # grade's full-load target is release 1.2's energy per run at its clock, and its idle power is held
 # to the specification's share of full load alone.
@@ -474,10 +480,10 @@ scan-shift: $(CHECK_NETLIST)
 idle-power: $(CHECK_NETLIST)
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/gate_netlist.py $(CHECK_NETLIST) --out $(POWER_DIR) --bench tb/dsc_tb.sv tb/dsc_activity_window.sv
-	$(call simulate_netlist,$(POWER_DIR)/files.f,dsc_tb dsc_activity_window,+test=idle \
+	$(call simulate_netlist,$(POWER_DIR)/files.f,dsc_tb dsc_activity_window,+test=idle +period_ns=$(BENCH_PERIOD_NS) \
 	  +activity_file=$(POWER_DIR)/idle.vcd +activity_start_ns=0 +activity_end_ns=1000000) > $(POWER_DIR)/idle.log 2>&1 \
 	  || { echo "idle-power: FAIL, cannot run: the idle run failed"; tail -5 $(POWER_DIR)/idle.log; exit 2; }
-	$(call simulate_netlist,$(POWER_DIR)/files.f,dsc_tb dsc_activity_window,+test=workload \
+	$(call simulate_netlist,$(POWER_DIR)/files.f,dsc_tb dsc_activity_window,+test=workload +period_ns=$(BENCH_PERIOD_NS) \
 	  +activity_file=$(POWER_DIR)/workload.vcd +activity_streak=1000 +activity_cycles=2000) > $(POWER_DIR)/workload.log 2>&1 \
 	  || { echo "idle-power: FAIL, cannot run: the workload run failed"; tail -5 $(POWER_DIR)/workload.log; exit 2; }
 	POWER_DB=$(CHECK_DB) POWER_VCD=$(POWER_DIR)/idle.vcd POWER_LOG=$(POWER_DIR)/idle.log POWER_WINDOW=idle POWER_OUT=$(POWER_DIR)/idle \

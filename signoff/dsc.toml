@@ -16,6 +16,11 @@ name = "shift"
 sdc = ["constraints/dsc_shift.sdc"]
 vars = { DSC_GRADE = "dsc" }
 
+# The bump sites come from the included file, the SRAMs' power from the limits, and the activity
+# from the bench's workload run
+[power]
+workload = "test=workload"
+
 # Views for chip integration, made again by make views from the final layout, one entry a file
 [[rebuilt]]
 committed = "views/dsc.lef"

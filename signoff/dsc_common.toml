@@ -16,9 +16,6 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
-# The bump sites come from the included file, the SRAMs' power from the limits
-[power]
-workload = "test=workload"
 
 # Scan flops replace the plain ones after the floorplan, and the chains are stitched after placement
 [[inserted]]

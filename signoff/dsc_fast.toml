@@ -16,6 +16,12 @@ name = "shift"
 sdc = ["constraints/dsc_shift.sdc"]
 vars = { DSC_GRADE = "dsc_fast" }
 
+# The bump sites come from the included file, the SRAMs' power from the limits, and the activity
+# from the bench's workload run at the grade's period, which the bench takes ahead of the one that
+# the sign-off command adds
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # Views for chip integration, made again by make views from the final layout, one entry a file
 [[rebuilt]]
 committed = "views/dsc.lef"
