@@ -13,9 +13,84 @@ die-shift compensator*), and the budgets behind them in the specification
 (*Die-shift compensator specification*).
 
 The figures in the sections after the release notes come from the layout of
-release 1.1 (sign-off run 6, commit 056e26a), where the section Release 1.3
-does not give the release 1.3 figure. The outline, pins, supply straps and
+release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.0
+and Release 1.3 do not give a later figure. The outline, pins, supply straps and
 floorplan are the same in every release since 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 comes in two grades from the same RTL and flow: ``dsc`` at
+1.0 GHz and ``dsc_fast`` at 1.2 GHz (``clk`` period 833 ps). Both grades keep
+release 1.1's abstract ``views/dsc.lef`` byte for byte, with the same macro
+name, so the floorplan, the pin tracks and the orientation rules below hold
+for either grade, and the chip can place either one in any head slot, in R0
+or MY. The port budgets are the same at both grades, counted from the mean
+clock arrival, since the wires between blocks do not get faster with the
+grade. APB stays at 100 MHz and scan shift at 200 MHz. Function, registers,
+ports, latency and throughput are those of release 1.3.
+
+Both grades are new base layouts. A chip that used release 1.3 changes every
+mask for either grade, base layers included. The two changes that the chip
+can see at the ports are timing only: ``cmd_ready`` and ``src_ready`` are now
+gated by reset synchronizers of their own beside their pins, and every scan
+chain ends on the flop nearest its ``scan_out`` pin, so the chain order
+differs from release 1.3's. Take the chain table from the views of the grade
+that you use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - ``dsc``, 1.0 GHz
+     - ``dsc_fast``, 1.2 GHz
+   * - Abstract
+     - ``views/dsc.lef``
+     - ``views/dsc.lef``
+   * - Timing models, func and shift, SS and FF
+     - ``views/dsc_SS.lib`` and the rest of ``views/``
+     - ``views/fast/dsc_SS.lib`` and the rest of ``views/fast/``
+   * - Integration constraints
+     - ``views/dsc_func_SS.sdc`` and so on
+     - ``views/fast/dsc_func_SS.sdc`` and so on
+   * - Spare cell report
+     - ``views/dsc_spares.txt``
+     - ``views/fast/dsc_spares.txt``
+   * - GDS, netlists, parasitics, chain table
+     - ``build/dsc/views/``
+     - ``build/dsc_fast/views/``
+
+Each grade's models carry the cell name ``dsc``, so load the files of one
+grade only in a chip's session. The fast grade's constraints set ``clk`` to
+833 ps, and its models time every arc against that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run 9)
+     - ``dsc``, 1.0 GHz
+     - ``dsc_fast``, 1.2 GHz
+   * - Setup slack, func, SS
+     - +23.1 ps
+     - +14.2 ps
+   * - Hold slack, func and shift, FF
+     - +6.2 ps
+     - +6.0 ps
+   * - ``clk`` insertion delay at SS and FF, skew
+     - 241.6 and 155.3 ps, 30.5 ps
+     - 314.0 and 200.9 ps, 30.3 ps
+   * - Port registers within the mean arrival
+     - 9.2 ps
+     - 14.0 ps
+   * - Placed cells, spares included
+     - 53,284
+     - 56,264
+   * - Static IR drop
+     - 1.61%
+     - 1.62%
+
+Because the block's hold at FF is only a few picoseconds, time hold across
+the block's edge in the chip's own flat run as well.
 
 Release 1.3
 -----------

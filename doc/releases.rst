@@ -10,11 +10,33 @@ figures of the sign-off run that judged them.
 Release 2.0
 -----------
 
-Release 2.0 adds a second grade of the block, ``dsc_fast`` at 1.2 GHz, built
-from the same RTL as ``dsc`` at 1.0 GHz. Every mask changes from release 1.3
-for both grades, since the 1.0 GHz grade is rebuilt as a new base layout. The
-results of release 2.0 will be recorded in ``runs/fast-grade-trial.rst`` and in
-the sign-off records once the runs are made.
+Release 2.0 adds a second grade of the block, ``dsc_fast`` at 1.2 GHz
+(833 ps), built from the same RTL and flow as ``dsc`` at 1.0 GHz. Both grades
+keep release 1.1's abstract byte for byte, and both are new base layouts, so a
+chip that used release 1.3 changes every mask for either grade.
+
+A trial of release 1.3's RTL at 833 ps (``runs/fast-grade-trial.rst``) fitted
+the fixed abstract and met every path class after the layout's repair, so the
+pipeline and the command classification stay as they were. The changes are:
+
+- Each ready output is gated by a reset synchronizer of its own beside its pin
+  (RTL), and every scan chain ends on the flop nearest its ``scan_out`` pin.
+- The outline, rows and SRAM places are release 1.1's at both grades, and the
+  grade's core period is set in one table of the constraints.
+- Power recovery holds flops out of the one-cell threshold pass, and a last
+  take-back keeps the setup band. The ECO stage runs the one-cell pass alone,
+  puts a buffer behind any port that repair left without one, keeps a setup
+  margin while it repairs, and pads hold below 6.5 ps.
+- The clock tree stage pads hold only at the ends that miss, and the ECO stage
+  pads the rest on the extracted wires.
+
+Sign-off run 9 gave SIGNOFF PASS for ``dsc`` with 29 checks (setup +23.1 ps,
+hold +6.2 ps, 53,284 placed cells, cell leakage 0.418 mW) and SIGNOFF OPEN for
+``dsc_fast`` (setup +14.2 ps, hold +6.0 ps), whose placed cells (56,264
+against at most 56,000) stand open after three attempts. The 1.0 GHz grade's
+full-load power, 19.419 mW against 19.4 mW, stays open as an own check. The
+project's open items now stand in ``tb/pending``, which narrows the locked
+list, and ``signoff/own_checks_open`` is gone.
 
 Release 1.3
 -----------

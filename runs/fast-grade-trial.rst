@@ -198,3 +198,49 @@ which passed slack at +12.1 ps of setup and +5.0 ps of hold and failed
 
 Not checked in the trial: power, IR drop, the decks and the views. Those are
 judged in the sign-off runs of release 2.0.
+
+Closing the grade
+-----------------
+
+The layouts of sign-off run 9 came from the head's flow after the changes
+above and those of the design review's cases G2 to G4. Two targets moved
+against the trial and were worked on in turn.
+
+Setup at the ECO stage. The ECO's hold repair put a 122 ps hold cell on the
+table SRAM's address and left setup at +10.3 ps, and a port buffer put back
+behind ``src_valid`` left its path into a clock gate at +7.7 ps. With a setup
+margin of 12 ps kept by the ECO's repairs, the stage ended at +18.0 ps and
+then, with hold padded below 6.5 ps, at +14.3 ps in the flow.
+
+Placed cells. The 1.2 GHz grade needs about 3,000 more cells than the
+1.0 GHz grade: repair at 833 ps rebuilds about 4,900 cones and leaves about
+5,700 of its buffers, against 1,600 and 4,700 at 1.0 GHz. Three attempts at
+the 56,000 target were made on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Placed cells at the ECO stage
+     - Result
+   * - Hold repair at the clock tree only at the ends that miss (hold cells
+       at the tree 1,626 to 508, at the ECO 108 to 647)
+     - 56,355 to 56,172
+     - kept
+   * - Synthesis to the 1.0 GHz period, the layout's repair closing the rest
+       (44,382 cells at synthesis against 44,969)
+     - 56,246
+     - dropped, repair added back what synthesis saved
+   * - The ECO's hold cells aimed 0.5 ps past the margin instead of 2 ps
+     - one cell fewer
+     - dropped
+   * - Hold padded below 6.5 ps at the ECO stage, for sign-off's hold (G3 of
+       the design review)
+     - 56,264
+     - kept
+
+The target stays open at 56,264 placed cells (0.5% over). The picture of the
+fast grade's layout (``runs/layout-fast.png``) shows the lane units packed
+into the south band and the north-west corner of the north band almost
+empty, unlike the 1.0 GHz grade, whose lanes split between both bands. Longer
+lane wires may cost some of the extra buffers. That was not traced.

@@ -3,21 +3,40 @@ dsc,bench_idle_end_ns,6054
 dsc,bench_idle_start_ns,2054
 dsc,bench_latency_cycles,10
 dsc,bench_pixels_per_cycle,32
-dsc,cell_area_um2,7637.28
-dsc,cell_leakage_mw,0.436396
+dsc,cell_area_um2,7710.06
+dsc,cell_leakage_mw,0.418135
 dsc,core_area_um2,39960.9
 dsc,die_area_um2,41741
-dsc,excepted_endpoints,350
+dsc,excepted_endpoints,362
 dsc,exceptions,15
-dsc,hold_slack_ns,0.005388
+dsc,hold_slack_ns,0.006182
 dsc,latency_spread_cycles,0
 dsc,max_delays_ns,16
 dsc,period_ns,1
-dsc,power_mw,72.5281
-dsc,setup_slack_ns,0.020813
-dsc,synth_cells,44483
-dsc,timed_endpoints,31225
-dsc,wire_length_um,655412
+dsc,power_mw,72.3532
+dsc,setup_slack_ns,0.023054
+dsc,synth_cells,44882
+dsc,timed_endpoints,31239
+dsc,wire_length_um,627712
+dsc_fast,bench_idle_end_ns,6054
+dsc_fast,bench_idle_start_ns,2054
+dsc_fast,bench_latency_cycles,10
+dsc_fast,bench_pixels_per_cycle,32
+dsc_fast,cell_area_um2,8048.6
+dsc_fast,cell_leakage_mw,0.657625
+dsc_fast,core_area_um2,39960.9
+dsc_fast,die_area_um2,41741
+dsc_fast,excepted_endpoints,362
+dsc_fast,exceptions,15
+dsc_fast,hold_slack_ns,0.00597
+dsc_fast,latency_spread_cycles,0
+dsc_fast,max_delays_ns,15.833
+dsc_fast,period_ns,0.833
+dsc_fast,power_mw,79.8908
+dsc_fast,setup_slack_ns,0.014163
+dsc_fast,synth_cells,44960
+dsc_fast,timed_endpoints,31239
+dsc_fast,wire_length_um,707232
 dsc_halt,bench_idle_end_ns,6054
 dsc_halt,bench_idle_start_ns,2054
 dsc_halt,bench_latency_cycles,10

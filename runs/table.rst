@@ -382,3 +382,33 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,637
      - ``release-1.3.rst``
+   * - trial-fast1
+     - 124acd9
+     - ECO stage at 833 ps, release 1.3's RTL
+     - +10.8
+     - 0
+     - +5.5
+     - 0
+     - -
+     - -
+     - ``fast-grade-trial.rst``: the trial of the 1.2 GHz grade
+   * - signoff-run9-dsc
+     - 2cba39e
+     - sign-off of release 2.0 at 1.0 GHz, PASS
+     - +23.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,710
+     - ``signoff-run9.rst``
+   * - signoff-run9-dsc_fast
+     - 15609b4
+     - sign-off of release 2.0 at 1.2 GHz, OPEN (placed cells)
+     - +14.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,049
+     - ``signoff-run9.rst``

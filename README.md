@@ -17,27 +17,27 @@ either grade in any head slot.
 
 ## Targets and results
 
-Release 2.0 has not been signed off yet, so its results are pending. The
-figures of release 1.3 and earlier releases are given in *Releases of the
-die-shift compensator* (`doc/releases.rst`).
+Figures come from sign-off run 9 (`runs/signoff-run9.rst`), which judged both
+grades of release 2.0 on their final layouts, and from the own checks run on
+the same layouts.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | (pending) | (pending) |
-| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | (pending) | (pending) |
-| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | (pending) | (pending) |
-| Scan shift | 200 MHz, both clocks | (pending) | (pending) |
-| Throughput | 32 pixels per cycle | (pending) | (pending) |
-| Latency | 10 cycles, fixed | (pending) | (pending) |
-| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival | (pending) | (pending) |
-| Placed cells | at most 53,500 at 1.0 GHz, at most 56,000 at 1.2 GHz | (pending) | (pending) |
-| Die | release 1.1's abstract, 41,741 um2 | (pending) | (pending) |
-| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, at most 24.9 mW at 1.2 GHz | (pending) | (pending) |
-| Idle power | at most 1.99 mW and 15% of full load at 1.0 GHz, at most 15% of full load at 1.2 GHz | (pending) | (pending) |
-| Standard-cell leakage | at most 0.603 mW at 1.0 GHz, reported at 1.2 GHz | (pending) | (pending) |
-| SLVT share | at most 35% of cells | (pending) | (pending) |
-| Static IR drop | within 3% on each rail | (pending) | (pending) |
-| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | (pending) | (pending) |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks, placed cells open |
+| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +23.1 ps | +14.2 ps |
+| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.2 ps | +6.0 ps |
+| Scan shift | 200 MHz, both clocks | setup +480.9 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact |
+| Throughput | 32 pixels per cycle | 32 | 32 |
+| Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 |
+| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival | met | met |
+| Placed cells | at most 53,500 at 1.0 GHz, at most 56,000 at 1.2 GHz | 53,284 | 56,264 (open) |
+| Die | release 1.1's abstract, 41,741 um2 | `views/dsc.lef`, byte for byte | the same file |
+| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, at most 24.9 mW at 1.2 GHz | 19.419 mW (open) | 24.645 mW |
+| Idle power | at most 1.99 mW and 15% of full load at 1.0 GHz, at most 15% of full load at 1.2 GHz | 1.630 mW, 8.4% | 2.528 mW, 10.3% |
+| Standard-cell leakage | at most 0.603 mW at 1.0 GHz, reported at 1.2 GHz | 0.418 mW | 0.658 mW |
+| SLVT share | at most 35% of cells | 2.7% | 7.0% |
+| Static IR drop | within 3% on each rail | 1.61% (estimate) | 1.62% (estimate) |
+| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench |
 
 The sign-off command counts the SRAM power twice over, so the IR drop is a
 pessimistic estimate, and it does not measure every target. The project's own
@@ -48,8 +48,16 @@ own check that stays open is listed in `tb/pending`, keyed by grade and check (s
 
 ## Status
 
-Release 1.3 is signed off (sign-off run 8, release run on commit 4a5e1a4), and
-release 2.0 is in progress.
+Release 2.0 adds the 1.2 GHz grade. The 1.0 GHz grade is signed off (SIGNOFF
+PASS, sign-off run 9 on commit 2cba39e). The 1.2 GHz grade passes every check
+but one goal: its placed cells, 56,264 against at most 56,000, stand open in
+`tb/pending` after three attempts. The 1.0 GHz grade's full-load power,
+19.419 mW against release 1.3's target of 19.4 mW, stays open as an own check.
+Run 9 read the working build folders, and no release run from a clean
+checkout has been made for release 2.0. The trial that set the grade's
+changes is in `runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
+`runs/layout-fast.png`, the design review's cases in
+`doc/design_review.rst`, and the releases up to 1.3 in `doc/releases.rst`.
 
 ## How to use it
 
