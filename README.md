@@ -90,7 +90,8 @@ with
 | `make equivalence`, `make equivalence-final` | the synthesized and placed netlists, and the final one, proved equal to the RTL |
 | `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, power targets, clock at the port registers, setup of the control paths |
 | `make model-compare`, `make model-compare-bad` | each timing model's port arcs against flat timing of the layout at its corner, then the same on a damaged model |
-| `make pictures layout-picture` | placement, density and congestion maps, and the picture above |
+| `make trial-paths` | the worst setup path to every end of a stage (`TRIAL_STAGE`, default `cts`) grouped by pipeline edge, unit and port group |
+| `make pictures layout-picture` | placement, density and congestion maps, and the grade's floorplan picture (`runs/layout.png`, `runs/layout-fast.png`) |
 | `make signoff` | both grades to GDS with their views, the sign-off command and the own checks. `SIGNOFF_ARGS=--release` applies the release bars, and `--record` writes `runs/signoff.csv` |
 
 A stage reruns only when the content of its inputs changes. `build/` is not
@@ -105,14 +106,14 @@ CI runs the test command through `.ci/run`:
 It checks the generated test cases against the model and runs the bench,
 coverage and mutants under the sign-off command
 (`signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants`).
-It then synthesizes and places the design from an empty build folder, with
-checks for unconstrained endpoints, unmatched constraints, illegal macros and
-unconnected supplies, and proves the synthesized and placed netlists equal to
-the RTL. Finally it runs `signoff run --early` on the placed DEF and holds the
-placed design to the floorplan, scan and spare cell targets. The flow,
+Then, for each grade, it synthesizes and places the design from an empty
+build folder, with checks for unconstrained endpoints, unmatched constraints,
+illegal macros and unconnected supplies, proves the synthesized and placed
+netlists equal to the RTL, runs `signoff run --early` on the placed DEF and
+holds the placed design to the floorplan, scan and spare cell targets. The
 equivalence, floorplan and spare cell checks are also run on damaged inputs,
-which they must fail. The run ends with a line
-`N passed, 0 failed`.
+which they must fail, and so is the flow, once, at the 1.0 GHz grade. The
+run ends with a line `N passed, 0 failed`, in about 14 minutes.
 
 ### Folders
 
