@@ -163,5 +163,11 @@ The 1.2 GHz grade's placed cells (56,264 against at most 56,000) stand open in
 not PASS. The 1.0 GHz grade's full-load power stands open as an own check,
 0.019 mW over its release 1.3 target.
 
-Not run: ``--release`` from a clean checkout, ``make model-compare`` on the
-new views, and ``views-bad``.
+After the run, ``make model-compare`` timed every port arc of the committed
+models of each grade (``VIEWS_DIR=views`` and ``views/fast``) against flat
+timing of the same layout: 1,135 functional and 1,148 shift arcs at SS and at
+FF, every one within 0.65 ps, against a tolerance of 5 ps. ``make
+own-checks-bad`` on the 1.0 GHz layout caught all 9 damaged inputs.
+
+Not run: ``--release`` from a clean checkout, ``views-bad``, and
+``own-checks-bad`` on the 1.2 GHz layout.
