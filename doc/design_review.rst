@@ -292,8 +292,8 @@ G4 came from the work on it.
    * - G1
      - At 833 ps setup repair took out the buffers behind ``rst_n`` and ``src_valid``, and sign-off's port-buffer check failed on both.
      - medium
-     - Each port's own net is held through repair, so its buffer stays.
-     - ``electrical`` of the fast grade's sign-off
+     - The ECO stage puts a buffer behind each port that repair left without one, and repairs setup to its margin after it. Holding the ports' nets through repair instead was tried first and dropped, since the tree stage's hold repair then left 772 ends to the ECO stage, against 72.
+     - ``electrical`` of both grades' sign-off in run 9
    * - G2
      - The one-cell threshold pass let the worst path fall below its band (22 to 19.8 ps at 1.0 GHz, 14 to 12.0 ps at 1.2 GHz), because each pass takes back only the cells that it changed itself.
      - high

@@ -182,10 +182,11 @@ from its synchronizer across the die.
      - ports, scan in ``func``
      - chain ends anywhere along the tree
      - core chains end 8 to 18 um from their pins, the APB chain 85 to 89 um
-   * - Each port's own net held through repair
+   * - A buffer put back by the ECO stage behind each port that repair left
+       without one
      - sign-off's port buffers
      - ``rst_n`` and ``src_valid`` without a buffer at 1.2 GHz
-     - every switching port buffered
+     - every switching port buffered (``electrical`` of run 9)
    * - Outline, rows and SRAMs from release 1.1 (F2)
      - die area and abstract
      - derived from the synthesized area
