@@ -34,7 +34,10 @@ Sign-off run 9 gave SIGNOFF PASS for ``dsc`` with 29 checks (setup +23.1 ps,
 hold +6.2 ps, 53,284 placed cells, cell leakage 0.418 mW) and SIGNOFF OPEN for
 ``dsc_fast`` (setup +14.2 ps, hold +6.0 ps), whose placed cells (56,264
 against at most 56,000) stand open after three attempts. The 1.0 GHz grade's
-full-load power, 19.419 mW against 19.4 mW, stays open as an own check. The
+full-load power, 19.419 mW against 19.4 mW, stays open as an own check. A
+release run of the 1.0 GHz grade from a clean checkout of 8a473db passed the
+release bars with 30 checks and rebuilt the run 9 layout byte for byte
+(``runs/release-2.0.rst``). The
 project's open items now stand in ``tb/pending``, which narrows the locked
 list, and ``signoff/own_checks_open`` is gone.
 

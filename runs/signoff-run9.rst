@@ -9,8 +9,8 @@ working build folders, whose every stage had been rebuilt from the committed
 sources by content, and not a fresh clone with an empty build folder. The
 1.0 GHz grade was signed off on commit 2cba39e, the 1.2 GHz grade on commit
 15609b4, which adds only the fast grade's views, its open row and the
-power runs at its period. No release run (``--release``) from a clean
-checkout was made in this release's session.
+power runs at its period. A release run of the 1.0 GHz grade from a clean
+checkout followed (``release-2.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +169,5 @@ timing of the same layout: 1,135 functional and 1,148 shift arcs at SS and at
 FF, every one within 0.65 ps, against a tolerance of 5 ps. ``make
 own-checks-bad`` on the 1.0 GHz layout caught all 9 damaged inputs.
 
-Not run: ``--release`` from a clean checkout, ``views-bad``, and
+Not run: ``--release`` of the 1.2 GHz grade, ``views-bad``, and
 ``own-checks-bad`` on the 1.2 GHz layout.

@@ -412,3 +412,13 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 8,049
      - ``signoff-run9.rst``
+   * - release-2.0-dsc
+     - 8a473db
+     - sign-off of release 2.0 at 1.0 GHz with release bars, PASS
+     - +23.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,710
+     - ``release-2.0.rst``

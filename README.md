@@ -53,8 +53,11 @@ PASS, sign-off run 9 on commit 2cba39e). The 1.2 GHz grade passes every check
 but one goal: its placed cells, 56,264 against at most 56,000, stand open in
 `tb/pending` after three attempts. The 1.0 GHz grade's full-load power,
 19.419 mW against release 1.3's target of 19.4 mW, stays open as an own check.
-Run 9 read the working build folders, and no release run from a clean
-checkout has been made for release 2.0. The trial that set the grade's
+Run 9 read the working build folders. A release run of the 1.0 GHz grade
+from a clean checkout of commit 8a473db then passed under the release bars
+with 30 checks, `record` among them, and rebuilt the same layout byte for
+byte (`runs/release-2.0.rst`). The 1.2 GHz grade had no release run, since
+its open target bars it. The trial that set the grade's
 changes is in `runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
 `runs/layout-fast.png`, the design review's cases in
 `doc/design_review.rst`, and the releases up to 1.3 in `doc/releases.rst`.
