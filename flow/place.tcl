@@ -103,7 +103,6 @@ buffer_ports
 foreach port {scan_en scan_mode} {
   insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
 }
-
 repair_design
 detailed_placement
 

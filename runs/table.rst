@@ -422,3 +422,33 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,710
      - ``release-2.0.rst``
+   * - trial-fast-synth1000
+     - 2cf0c6d
+     - ECO stage at 833 ps, synthesized to 1,000 ps; rejected
+     - +18.0
+     - 0
+     - +5.7
+     - 0
+     - -
+     - -
+     - ``fast-grade-trial.rst``: 56,246 placed cells against 56,172
+   * - signoff-run9-dsc-first
+     - 429fefc
+     - sign-off at 1.0 GHz, FAIL (hold goals, 4.92 ps)
+     - +23.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 7,706
+     - ``signoff-run9.rst``, Notes: hold then padded to 6.5 ps
+   * - signoff-run9-fast-first
+     - c00eb00
+     - sign-off at 1.2 GHz, FAIL (power and IR at a 1 ns workload)
+     - +14.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,049
+     - ``signoff-run9.rst``, Notes: workload then run at 0.833 ns
