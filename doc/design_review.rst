@@ -253,7 +253,7 @@ Release 2.0 change
 Release 2.0 adds the 1.2 GHz grade ``dsc_fast`` beside the 1.0 GHz grade,
 from one RTL and one flow (*1.2 GHz grade trial* in
 ``runs/fast-grade-trial.rst``). Cases F1 to F5 were set with the plan. G1 to
-G4 came from the work on it.
+G5 came from the work on it.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,8 @@ G4 came from the work on it.
      - medium
      - Synthesis reads the grade table itself and stops unless ``clk`` has the grade's period.
      - A synthesis run with an unknown grade, which stopped
+   * - G5
+     - The tree stage's setup repair pads every hold miss that it meets with buffers, since the delay cells are barred while it runs: 1,806 BUFx2 and BUFx4 cells at 1.0 GHz in run 9, many in chains behind the source and command data ports, which left standard-cell power at full load at 19.419 mW against at most 19.4 mW.
+     - medium
+     - At 1.0 GHz hold is repaired with the delay cells at the ends that miss before the tree's setup repair. The 1.2 GHz grade keeps the old order, where padding first cost about 300 cells against its open placed-cell target.
+     - ``trial-hold-first`` and ``trial-hold-first-fast`` (``runs/fast-grade-trial.rst``); ``power-targets`` of the 1.0 GHz grade's own checks in sign-off run 10

@@ -28,7 +28,9 @@ pipeline and the command classification stay as they were. The changes are:
   puts a buffer behind any port that repair left without one, keeps a setup
   margin while it repairs, and pads hold below 6.5 ps.
 - The clock tree stage pads hold only at the ends that miss, and the ECO stage
-  pads the rest on the extracted wires.
+  pads the rest on the extracted wires. At 1.0 GHz the tree stage repairs hold
+  with the delay cells before its setup repair, which otherwise pads the same
+  ends with chains of buffers (design review G5).
 
 Sign-off run 9 gave SIGNOFF PASS for ``dsc`` with 29 checks (setup +23.1 ps,
 hold +6.2 ps, 53,284 placed cells, cell leakage 0.418 mW) and SIGNOFF OPEN for

@@ -54,9 +54,24 @@ source flow/scan_restitch.tcl
 set placed_cells [expr {$placed_cells - $removed}]
 estimate_parasitics -placement
 
+# Repair hold first, with the HB delay cells, at the ends that miss. The setup repair below also
+# pads every hold miss that it meets, but with buffers, since the delay cells are barred while it
+# runs: on the 1.0 GHz grade of sign-off run 9 it put 1,806 BUFx2 and BUFx4 cells there, many of
+# them in chains, behind the source and command data ports and ahead of the SRAMs' inputs, where
+# one delay cell serves. Padded here first, the trial layout of that grade (trial-hold-first in the
+# run table) had 707 fewer cells after the ECO stage and 19.261 mW of standard-cell power at full
+# load, against 19.419 mW. The grade's settings say whether this step runs.
+set cells_before_hold [llength [$block getInsts]]
+if {$hold_before_setup} {
+  free_hold_cells
+  repair_timing -hold {*}$hold_repair_options
+  set_dont_use $dont_use_cells
+}
+set early_hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
 # Repair setup at both corners
 repair_timing -setup
-set setup_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells}]
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before_hold - $early_hold_cells}]
 
 # Bring the control paths to their band first: their registers take the band on top of the
 # constraints' 30 ps of setup uncertainty for one repair, which leaves the datapath's ends as they are

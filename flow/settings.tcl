@@ -88,6 +88,9 @@ set control_band_routed 125
 # table SRAM's address and left the path at +10.3 ps, where the target is +10 ps
 set eco_setup_margin 21
 
+# Hold is repaired ahead of setup at the clock tree stage (see flow/cts.tcl)
+set hold_before_setup 1
+
 # The 1.2 GHz grade's datapath target is +10 ps, and its control paths keep no band of their own:
 # a metal ECO on that grade is timed at it, so they take the datapath's band
 if {$grade eq "dsc_fast"} {
@@ -96,6 +99,11 @@ if {$grade eq "dsc_fast"} {
   set control_band_placed $datapath_band_placed
   set control_band_routed $datapath_band_routed
   set eco_setup_margin 12
+  # At 1.2 GHz the tree stage's setup repair put 297 hold buffers at 163 ends in sign-off run 9.
+  # Repaired first, while the cells still stand at their fastest thresholds, hold took 907 delay
+  # cells there, and the layout ended with about 300 more cells after the ECO stage
+  # (trial-hold-first-fast in the run table), against a placed-cell target that it already misses.
+  set hold_before_setup 0
 }
 set rvt_flops {SDF*_ASAP7_75t_R}
 

@@ -245,3 +245,84 @@ fast grade's layout (``runs/layout-fast.png``) shows the lane units packed
 into the south band and the north-west corner of the north band almost
 empty, unlike the 1.0 GHz grade, whose lanes split between both bands. Longer
 lane wires may cost some of the extra buffers. That was not traced.
+
+Hold ahead of setup, and more attempts at the placed cells
+----------------------------------------------------------
+
+These trials ran after sign-off run 9, each from that run's synthesis and
+placement of its grade, with one edit to the flow, through the stage named in
+the run table. Cell counts here are the flow's, taps and fill left out; they
+read 9 above sign-off's at the 1.2 GHz grade of run 9 (56,273 against 56,264).
+
+Hold at the 1.0 GHz grade. The tree stage's setup repair pads every hold miss
+that it meets, and the HB delay cells are barred while it runs, so on the
+1.0 GHz layout of run 9 it put 1,806 BUFx2 and BUFx4 cells behind the source
+and command data ports and ahead of the SRAMs' inputs, many of them in chains,
+where one delay cell serves (``trial-hold-first``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edit
+     - Result
+     - Taken
+   * - ``trial-hold-first``
+     - 1.0 GHz: hold repaired with the delay cells, at the ends that miss,
+       ahead of the tree's setup repair
+     - 52,586 cells after the ECO stage against 53,293; hold cells 1,188,
+       nearly all delay cells, against 2,056; setup +23.0 ps and hold
+       +6.2 ps in the flow's timer as before; standard-cell power at full
+       load 19.261 mW against 19.419 mW, idle 1.659 mW (own check on the
+       trial layout)
+     - yes
+   * - ``trial-hold-first-fast``
+     - the same at 1.2 GHz
+     - 56,571 cells against 56,273: the first hold repair took 907 delay cells
+       with the cells still at their fastest thresholds, and setup repair at
+       the tree and global route then added more than it saved
+     - no: the 1.2 GHz grade keeps run 9's order (``hold_before_setup`` in
+       the flow settings)
+   * - ``trial-tree-no-finish``
+     - 1.0 GHz: setup repair at the tree without its finishing steps
+     - still 1,805 BUFx2 and BUFx4 hold cells: the padding is not one of those
+       steps (at 1.2 GHz, run alongside, 56,078 cells after the tree against
+       55,234)
+     - no
+   * - ``trial-tree-delay-cells``
+     - 1.0 GHz: delay cells free during the tree's setup repair
+     - 536 port buffers and 254 repair buffers became HB1 or HB2 delay cells,
+       which slow the port paths that the abstract's models carry (at
+       1.2 GHz, run alongside, 55,574 cells after the tree against 55,234)
+     - no
+
+Placed cells at 1.2 GHz. Three more attempts, each judged at the clock tree or
+global route against run 9's 55,234 and 55,534 cells there, used the layout
+tool's own settings for how setup repair rebuilds logic and prices area (named
+in the tools folder's hook file, where such options stand):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edit
+     - Result
+   * - ``trial-fast-light-rebuild``
+     - repair rebuilds only few and small cones
+     - 56,879 cells after the tree and 56,609 after global route: fewer cones
+       rebuilt at placement (3,180 cells against 4,074), but 1,597 hold cells
+       at the tree against 810
+   * - ``trial-fast-spend-slack``
+     - repair gives slack beyond the target to area
+     - 55,957 cells after the tree; global route stopped on 25 overflows at
+       one gcell edge
+   * - ``trial-fast-both``
+     - both
+     - 55,681 cells after the tree and 55,866 after global route
+
+None was kept. The counts move by a few hundred cells between runs that differ
+little, most of it in the cones that repair rebuilds at the tree and at global
+route. In run 9 the 1.2 GHz grade left the tree stage at +0.6 ps of setup on
+placement wires and began the repair on global routes 43.5 ps short at 427
+ends, against 8.2 ps short at 5 ends at 1.0 GHz. That gap, not hold or spare
+cells, is where the remaining cells are spent; it was not closed.

@@ -452,3 +452,73 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 8,049
      - ``signoff-run9.rst``, Notes: workload then run at 0.833 ns
+   * - trial-fast-light-rebuild
+     - 999cdb7
+     - clock tree at 833 ps, repair rebuilding few and small cones (hook option); rejected
+     - +8.0
+     - 0
+     - +0.3
+     - 0
+     - -
+     - 20,236
+     - ``fast-grade-trial.rst``: 56,609 cells at global route against 55,534
+   * - trial-fast-spend-slack
+     - 999cdb7
+     - clock tree at 833 ps, repair giving spare slack to area (hook option); rejected
+     - +3.6
+     - 0
+     - +0.2
+     - 1
+     - -
+     - 20,156
+     - ``fast-grade-trial.rst``: global route stopped on 25 overflows at one gcell edge
+   * - trial-fast-both
+     - 999cdb7
+     - global route at 833 ps, both options above; rejected
+     - +3.1
+     - 0
+     - +1.0
+     - 0
+     - -
+     - 20,154
+     - ``fast-grade-trial.rst``: 55,866 cells at global route against 55,534
+   * - trial-hold-first
+     - 999cdb7
+     - ECO stage at 1,000 ps, hold repaired ahead of setup at the clock tree; kept
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - -
+     - 19,790
+     - ``fast-grade-trial.rst``: 52,586 cells against 53,293; full load 19.261 mW against 19.419
+   * - trial-hold-first-fast
+     - 999cdb7
+     - ECO stage at 833 ps, the same change; not taken at this grade
+     - +18.0
+     - 0
+     - +6.5
+     - 0
+     - -
+     - 20,242
+     - ``fast-grade-trial.rst``: 56,571 cells against 56,273
+   * - trial-tree-no-finish
+     - 999cdb7
+     - clock tree at 1,000 ps, setup repair without its finishing steps; rejected
+     - +18.2
+     - 0
+     - +0.5
+     - -
+     - -
+     - 19,856
+     - ``fast-grade-trial.rst``: still 1,805 BUFx2 and BUFx4 hold cells
+   * - trial-tree-delay-cells
+     - 999cdb7
+     - clock tree at 1,000 ps, delay cells free during setup repair; rejected
+     - +16.0
+     - 0
+     - +0.7
+     - -
+     - -
+     - 19,742
+     - ``fast-grade-trial.rst``: 536 port buffers became HB1 or HB2 delay cells
