@@ -33,15 +33,17 @@ pipeline and the command classification stay as they were. The changes are:
   ends with chains of buffers (design review G5).
 
 Sign-off run 9 gave SIGNOFF PASS for ``dsc`` with 29 checks (setup +23.1 ps,
-hold +6.2 ps, 53,284 placed cells, cell leakage 0.418 mW) and SIGNOFF OPEN for
-``dsc_fast`` (setup +14.2 ps, hold +6.0 ps), whose placed cells (56,264
-against at most 56,000) stand open after three attempts. The 1.0 GHz grade's
-full-load power, 19.419 mW against 19.4 mW, stays open as an own check. A
-release run of the 1.0 GHz grade from a clean checkout of 8a473db passed the
-release bars with 30 checks and rebuilt the run 9 layout byte for byte
-(``runs/release-2.0.rst``). The
-project's open items now stand in ``tb/pending``, which narrows the locked
-list, and ``signoff/own_checks_open`` is gone.
+hold +6.2 ps, 53,284 placed cells) and SIGNOFF OPEN for ``dsc_fast`` (setup
++14.2 ps, hold +6.0 ps), whose placed cells (56,264 against at most 56,000)
+stand open; the 1.0 GHz grade's full-load power, 19.419 mW against 19.4 mW,
+was then open as an own check. After the change to the 1.0 GHz grade's clock
+tree stage, sign-off run 10 from a clean clone of 88f2075 gave SIGNOFF PASS
+for ``dsc`` (setup +22.9 ps, hold +6.3 ps, 52,577 placed cells, cell leakage
+0.438 mW, full load 19.261 mW, every own check passed) and again SIGNOFF OPEN
+for ``dsc_fast`` on the same layout as run 9 (``runs/signoff-run10.rst``).
+The release run is recorded in ``runs/release-2.0.rst``. The project's open
+items stand in ``tb/pending``, which narrows the locked list, and
+``signoff/own_checks_open`` is gone.
 
 Release 1.3
 -----------

@@ -326,3 +326,20 @@ route. In run 9 the 1.2 GHz grade left the tree stage at +0.6 ps of setup on
 placement wires and began the repair on global routes 43.5 ps short at 427
 ends, against 8.2 ps short at 5 ends at 1.0 GHz. That gap, not hold or spare
 cells, is where the remaining cells are spent; it was not closed.
+
+Two more readings of run 9's layouts, not yet acted on, bear on that gap. The
+1.2 GHz grade's clock tree is deeper: 8 to 10 levels of buffers and gates to
+the registers, against 7 to 8 at 1.0 GHz, and 320 ps of insertion at SS
+against 249 ps, with the same settings and a like number of leaf buffers
+(603). With 5% of OCV on each side, the longer tree costs the paths between
+its branches a few picoseconds more of setup, and hold as much. The widest
+gated branches are the window anchor's stage 4 and 5 gates, each with about
+600 registers spread over 290 um (half perimeter) at 1.2 GHz against 250 um
+at 1.0 GHz. One trial split every clock gate whose registers spread over
+100 um into copies by place, each at the middle of its share (49 copies,
+``trial-fast-gate-split``): the tree came out at 7 to 8 levels and 263 ps of
+insertion with 640 buffers against 755, but the layout ended with 57,111
+cells after the ECO stage against 56,273, since the tree stage's setup repair
+then padded 1,218 hold ends with buffers, and setup in the flow's timer fell
+from +18.0 to +16.5 ps. It was not kept. Placing the gated registers closer
+was not tried.

@@ -3,21 +3,21 @@ dsc,bench_idle_end_ns,6054
 dsc,bench_idle_start_ns,2054
 dsc,bench_latency_cycles,10
 dsc,bench_pixels_per_cycle,32
-dsc,cell_area_um2,7710.06
-dsc,cell_leakage_mw,0.418135
+dsc,cell_area_um2,7613.76
+dsc,cell_leakage_mw,0.438256
 dsc,core_area_um2,39960.9
 dsc,die_area_um2,41741
 dsc,excepted_endpoints,362
 dsc,exceptions,15
-dsc,hold_slack_ns,0.006182
+dsc,hold_slack_ns,0.006265
 dsc,latency_spread_cycles,0
 dsc,max_delays_ns,16
 dsc,period_ns,1
-dsc,power_mw,72.3532
-dsc,setup_slack_ns,0.023054
+dsc,power_mw,72.2703
+dsc,setup_slack_ns,0.022914
 dsc,synth_cells,44882
 dsc,timed_endpoints,31239
-dsc,wire_length_um,627712
+dsc,wire_length_um,630565
 dsc_fast,bench_idle_end_ns,6054
 dsc_fast,bench_idle_start_ns,2054
 dsc_fast,bench_latency_cycles,10

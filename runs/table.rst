@@ -522,3 +522,33 @@ dash means that the stage was not reached or the figure not measured.
      - -
      - 19,742
      - ``fast-grade-trial.rst``: 536 port buffers became HB1 or HB2 delay cells
+   * - trial-fast-gate-split
+     - 88f2075
+     - ECO stage at 833 ps, clock gates split by place where their registers spread over 100 um; rejected
+     - +16.5
+     - 0
+     - +6.4
+     - 0
+     - -
+     - -
+     - ``fast-grade-trial.rst``: 57,111 cells against 56,273, tree insertion 263 ps against 320
+   * - signoff-run10-dsc
+     - 88f2075
+     - sign-off of release 2.0 at 1.0 GHz from a clean clone, PASS, record written
+     - +22.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,614
+     - ``signoff-run10.rst``
+   * - signoff-run10-dsc_fast
+     - 88f2075
+     - sign-off of release 2.0 at 1.2 GHz from a clean clone, OPEN (placed cells), record written
+     - +14.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,049
+     - ``signoff-run10.rst``

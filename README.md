@@ -17,25 +17,25 @@ either grade in any head slot.
 
 ## Targets and results
 
-Figures come from sign-off run 9 (`runs/signoff-run9.rst`), which judged both
-grades of release 2.0 on their final layouts, and from the own checks run on
+Figures come from sign-off run 10 (`runs/signoff-run10.rst`), which judged
+both grades of release 2.0 from a clean clone, and from the own checks run on
 the same layouts.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks, placed cells open |
-| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +23.1 ps | +14.2 ps |
-| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.2 ps | +6.0 ps |
-| Scan shift | 200 MHz, both clocks | setup +480.9 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact |
+| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps |
+| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps |
+| Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact |
 | Throughput | 32 pixels per cycle | 32 | 32 |
 | Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 |
 | Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival | met | met |
-| Placed cells | at most 53,500 at 1.0 GHz, at most 56,000 at 1.2 GHz | 53,284 | 56,264 (open) |
+| Placed cells | at most 53,500 at 1.0 GHz, at most 56,000 at 1.2 GHz | 52,577 | 56,264 (open) |
 | Die | release 1.1's abstract, 41,741 um2 | `views/dsc.lef`, byte for byte | the same file |
-| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, at most 24.9 mW at 1.2 GHz | 19.419 mW (open) | 24.645 mW |
-| Idle power | at most 1.99 mW and 15% of full load at 1.0 GHz, at most 15% of full load at 1.2 GHz | 1.630 mW, 8.4% | 2.528 mW, 10.3% |
-| Standard-cell leakage | at most 0.603 mW at 1.0 GHz, reported at 1.2 GHz | 0.418 mW | 0.658 mW |
-| SLVT share | at most 35% of cells | 2.7% | 7.0% |
+| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, at most 24.9 mW at 1.2 GHz | 19.261 mW | 24.645 mW |
+| Idle power | at most 1.99 mW and 15% of full load at 1.0 GHz, at most 15% of full load at 1.2 GHz | 1.659 mW, 8.6% | 2.528 mW, 10.3% |
+| Standard-cell leakage | at most 0.603 mW at 1.0 GHz, reported at 1.2 GHz | 0.438 mW | 0.658 mW |
+| SLVT share | at most 35% of cells | 3.6% | 7.0% |
 | Static IR drop | within 3% on each rail | 1.61% (estimate) | 1.62% (estimate) |
 | Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench |
 
@@ -43,24 +43,22 @@ The sign-off command counts the SRAM power twice over, so the IR drop is a
 pessimistic estimate, and it does not measure every target. The project's own
 checks (`make own-checks`) judge the rest, such as the scan shift, the
 four-state reset check, SLVT share and the standard-cell power targets, and an
-own check that stays open is listed in `tb/pending`, keyed by grade and check (such as
-`dsc-power-targets`), with its figure and cause.
+own check that stays open would be listed in `tb/pending`, keyed by grade and
+check (such as `dsc-power-targets`), with its figure and cause; none is open.
 
 ## Status
 
-Release 2.0 adds the 1.2 GHz grade. The 1.0 GHz grade is signed off (SIGNOFF
-PASS, sign-off run 9 on commit 2cba39e). The 1.2 GHz grade passes every check
-but one goal: its placed cells, 56,264 against at most 56,000, stand open in
-`tb/pending` after three attempts. The 1.0 GHz grade's full-load power,
-19.419 mW against release 1.3's target of 19.4 mW, stays open as an own check.
-Run 9 read the working build folders. A release run of the 1.0 GHz grade
-from a clean checkout of commit 8a473db then passed under the release bars
-with 30 checks, `record` among them, and rebuilt the same layout byte for
-byte (`runs/release-2.0.rst`). The 1.2 GHz grade had no release run, since
-its open target bars it. The trial that set the grade's
-changes is in `runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
-`runs/layout-fast.png`, the design review's cases in
-`doc/design_review.rst`, and the releases up to 1.3 in `doc/releases.rst`.
+Release 2.0 adds the 1.2 GHz grade. Sign-off run 10, from a clean clone of
+commit 88f2075, gave SIGNOFF PASS for the 1.0 GHz grade with every own check
+passed, the full-load power target of 19.4 mW among them, since the clock
+tree stage now repairs hold with delay cells before setup (19.261 mW, 52,577
+cells). The 1.2 GHz grade passes every check but one goal: its placed cells,
+56,264 against at most 56,000, stand open in `tb/pending` after the attempts
+listed there. `runs/release-2.0.rst` records the release run. The trial that
+set the grade's changes and the later attempts are in
+`runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
+`runs/layout-fast.png`, the design review's cases in `doc/design_review.rst`,
+and the release history in `doc/releases.rst`.
 
 ## How to use it
 
