@@ -314,3 +314,27 @@ G5 came from the work on it.
      - medium
      - At 1.0 GHz hold is repaired with the delay cells at the ends that miss before the tree's setup repair. The 1.2 GHz grade keeps the old order, where padding first cost about 300 cells against its open placed-cell target.
      - ``trial-hold-first`` and ``trial-hold-first-fast`` (``runs/fast-grade-trial.rst``); ``power-targets`` of the 1.0 GHz grade's own checks in sign-off run 10
+
+Known weaknesses of release 2.0, not mended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found by reading the flow and its runs; each is left as it stands, for the
+reason given.
+
+- Each scan chain is made to end on the flop nearest its ``scan_out`` pin by
+  swapping that flop in from whichever chain holds it, which lengthens the
+  chains' wire. Ordering each chain's last leaves toward its pin would not;
+  it was not done, since the ports meet their budgets (runs 9 and 10).
+- The last take-back of the threshold recovery guards the datapath's band
+  only. The control paths keep their own bands by the repairs ahead of it,
+  and met their bars in run 10 (command input 125.1 ps against 94.9 ps).
+- The 1.2 GHz grade's period stands in the grade table of the constraints and
+  again in its sign-off configuration, as the workload's ``+period_ns=0.833``;
+  the Makefile reads the table, the configuration does not.
+- The tree stage's setup repair pads hold misses of its own accord, outside
+  the flow's control. At 1.2 GHz the number of buffers that it adds moved from
+  297 to 1,347 between trials that differed little, which makes that grade's
+  cell count move by a few hundred cells from run to run.
+- A commit message of release 2.0 that dropped the ECO stage's batch passes
+  gave their leakage wrongly: the layouts measured 389.5 uW with the batches
+  and 390.8 uW without.
