@@ -333,7 +333,7 @@ reason given.
   the Makefile reads the table, the configuration does not.
 - The tree stage's setup repair pads hold misses of its own accord, outside
   the flow's control. At 1.2 GHz the number of buffers that it adds moved from
-  297 to 1,347 between trials that differed little, which makes that grade's
+  297 to 1,644 between trials that differed little, which makes that grade's
   cell count move by a few hundred cells from run to run.
 - A commit message of release 2.0 that dropped the ECO stage's batch passes
   gave their leakage wrongly: the layouts measured 389.5 uW with the batches
