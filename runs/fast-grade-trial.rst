@@ -298,8 +298,8 @@ where one delay cell serves (``trial-hold-first``).
 
 Placed cells at 1.2 GHz. Three more attempts, each judged at the clock tree or
 global route against run 9's 55,234 and 55,534 cells there, used the layout
-tool's own settings for how setup repair rebuilds logic and prices area (named
-in the tools folder's hook file, where such options stand):
+tool's own settings for how setup repair rebuilds logic and prices area, set
+in trial copies of the tools folder's hook file and not committed:
 
 .. list-table::
    :header-rows: 1
