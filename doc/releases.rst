@@ -41,7 +41,10 @@ tree stage, sign-off run 10 from a clean clone of 88f2075 gave SIGNOFF PASS
 for ``dsc`` (setup +22.9 ps, hold +6.3 ps, 52,577 placed cells, cell leakage
 0.438 mW, full load 19.261 mW, every own check passed) and again SIGNOFF OPEN
 for ``dsc_fast`` on the same layout as run 9 (``runs/signoff-run10.rst``).
-The release run is recorded in ``runs/release-2.0.rst``. The project's open
+A release run from a clean clone of 791265a passed the 1.0 GHz grade under
+the release bars with 30 checks and failed the 1.2 GHz grade on its open
+placed cells alone, rebuilding both layouts byte for byte
+(``runs/release-2.0.rst``). The project's open
 items stand in ``tb/pending``, which narrows the locked list, and
 ``signoff/own_checks_open`` is gone.
 

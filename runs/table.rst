@@ -552,3 +552,13 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 8,049
      - ``signoff-run10.rst``
+   * - release-2.0-both
+     - 791265a
+     - sign-off of both grades with release bars: 1.0 GHz PASS, 1.2 GHz FAIL (placed cells)
+     - +22.9 / +14.2
+     - 0
+     - +6.3 / +6.0
+     - 0
+     - 0
+     - 7,614 / 8,049
+     - ``release-2.0.rst``

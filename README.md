@@ -54,7 +54,11 @@ passed, the full-load power target of 19.4 mW among them, since the clock
 tree stage now repairs hold with delay cells before setup (19.261 mW, 52,577
 cells). The 1.2 GHz grade passes every check but one goal: its placed cells,
 56,264 against at most 56,000, stand open in `tb/pending` after the attempts
-listed there. `runs/release-2.0.rst` records the release run. The trial that
+listed there. A release run from a clean clone of commit 791265a
+(`runs/release-2.0.rst`) gave SIGNOFF PASS for the 1.0 GHz grade with 30
+checks, `record` among them, and SIGNOFF FAIL for the 1.2 GHz grade on that
+goal alone, since the release bars admit nothing open; both layouts were
+rebuilt byte for byte. The trial that
 set the grade's changes and the later attempts are in
 `runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
 `runs/layout-fast.png`, the design review's cases in `doc/design_review.rst`,
