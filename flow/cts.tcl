@@ -71,7 +71,6 @@ set early_hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 # Repair setup at both corners
 repair_timing -setup
-set setup_cells [expr {[llength [$block getInsts]] - $cells_before_hold - $early_hold_cells}]
 
 # Bring the control paths to their band first: their registers take the band on top of the
 # constraints' 30 ps of setup uncertainty for one repair, which leaves the datapath's ends as they are
@@ -80,6 +79,9 @@ set control_clock_pins [control_clock_pins]
 set_clock_uncertainty -setup [expr {30 + $control_band_placed}] $control_clock_pins
 repair_timing -setup
 unset_clock_uncertainty -setup $control_clock_pins
+
+# Cells of both setup repairs, the hold cells that they pad themselves among them
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before_hold - $early_hold_cells}]
 
 # Give the datapath's slack beyond its band to power in higher thresholds, before hold repair, which
 # the slower cells then spare. Smaller sizes were tried as well and left less slack for the
@@ -114,7 +116,7 @@ while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] 
   repair_timing -hold {*}$hold_repair_options
 }
 puts "Hold repair: slew, load and fanout met after $rounds more rounds"
-set hold_cells [expr {[llength [$block getInsts]] - $placed_cells - $tree_cells - $setup_cells}]
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold - $setup_cells}]
 detailed_placement
 
 # Stop on an illegal placement, a cell off the supply grid or a gap in the constraints
