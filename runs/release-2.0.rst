@@ -55,3 +55,9 @@ closes at 833 ps with +14.2 ps of setup; the path classes that limit it and
 spend the extra cells are the window-to-crossbar cycle and the run base into
 the lane units, which lose about 40 ps from placement wires to global routes.
 No shorter period was tried. The commits after 791265a change documents only.
+
+An earlier release run, of the 1.0 GHz grade alone on a clean clone of
+commit 8a473db (row ``release-2.0-dsc`` of the run table), passed the release
+bars with 30 checks on the layout of sign-off run 9 while that grade's
+full-load power was still open as an own check (19.419 mW against 19.4 mW).
+The run above supersedes it.

@@ -18,12 +18,14 @@ either grade in any head slot.
 ## Targets and results
 
 Figures come from sign-off run 10 (`runs/signoff-run10.rst`), which judged
-both grades of release 2.0 from a clean clone, and from the own checks run on
-the same layouts.
+both grades of release 2.0 from a clean clone of commit 88f2075, and from the
+own checks run on the same layouts. The release run on commit 791265a
+(`runs/release-2.0.rst`) rebuilt both layouts byte for byte, so its figures
+are the same.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks, placed cells open |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | run 10: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks | run 10: SIGNOFF OPEN, 28 checks; release run: SIGNOFF FAIL on placed cells alone (open) |
 | Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps |
 | Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps |
 | Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact |
