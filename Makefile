@@ -6,17 +6,28 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# The grade: dsc (1.0 GHz) or dsc_fast (1.2 GHz), each with its build folder and sign-off configuration
+# The grade, dsc (1.0 GHz) or dsc_fast (1.2 GHz), and beside it the outline, landscape or portrait.
+# Each configuration has its build folder and sign-off configuration: dsc and dsc_fast in the
+# landscape outline, and dsc_tall, the 1.0 GHz grade in the portrait outline.
 GRADE ?= dsc
 ifeq ($(filter $(GRADE),dsc dsc_fast),)
 $(error GRADE must be dsc or dsc_fast)
 endif
+OUTLINE ?= landscape
+ifeq ($(OUTLINE),landscape)
+CONFIG := $(GRADE)
+else ifeq ($(OUTLINE)-$(GRADE),portrait-dsc)
+CONFIG := dsc_tall
+else
+$(error OUTLINE must be landscape, or portrait with GRADE=dsc)
+endif
 DSC_GRADE := $(GRADE)
-export DSC_GRADE
-BUILD_DIR ?= build/$(GRADE)
+DSC_OUTLINE := $(OUTLINE)
+export DSC_GRADE DSC_OUTLINE
+BUILD_DIR ?= build/$(CONFIG)
 RTL_FILES ?= rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(LAYOUT_HOOKS)
+FLOW_COMMON := flow/settings.tcl flow/outlines.toml flow/lib.tcl $(LAYOUT_HOOKS)
 export BUILD_DIR
 
 .PHONY: synth floorplan place groute early check-floorplan check-floorplan-bad pictures layout-picture clean FORCE
@@ -29,22 +40,37 @@ groute: $(BUILD_DIR)/groute_m6.txt
 
 # Each stage reruns when the content of its inputs changes, not their dates
 INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
-INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_places.tcl flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
-INPUTS_place = $(BUILD_DIR)/floorplan.def $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$(OUTLINE).tcl \
+  $(if $(filter landscape,$(OUTLINE)),flow/pin_places.tcl) flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
+INPUTS_place = $(BUILD_DIR)/floorplan.def $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/fences_$(OUTLINE).tcl flow/scan_stitch.tcl
 INPUTS_groute = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "grade $(GRADE)"; sha256sum $(INPUTS_$*); } > $@.new
+	@{ echo "grade $(GRADE)"; $(if $(filter portrait,$(OUTLINE)),echo "outline $(OUTLINE)";) sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/place.sum: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/groute.sum: $(BUILD_DIR)/place.odb
 
-# Synthesis
+# Synthesis. The portrait outline takes the 1.0 GHz grade's netlist as it stands, with the stage
+# records that equivalence reads, so that both outlines lay out one netlist.
+ifeq ($(OUTLINE),portrait)
+SHARED_NETLIST_DIR ?= build/dsc
+$(BUILD_DIR)/synth.v: $(SHARED_NETLIST_DIR)/synth.v
+	@mkdir -p $(@D)
+	rm -rf $(BUILD_DIR)/synth_stages
+	cp -r $(SHARED_NETLIST_DIR)/synth_stages $(BUILD_DIR)/synth_stages
+	cp $(SHARED_NETLIST_DIR)/synth.log $(BUILD_DIR)/synth.log
+	cp $< $@
+
+$(SHARED_NETLIST_DIR)/synth.v: FORCE
+	$(MAKE) --no-print-directory GRADE=dsc OUTLINE=landscape BUILD_DIR=$(SHARED_NETLIST_DIR) synth
+else
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum
 	$(SYNTHESIZE) $(BUILD_DIR) $(RTL_FILES) 2>&1 | tee $(BUILD_DIR)/synth.log
+endif
 
 $(BUILD_DIR)/synth_units.txt: $(BUILD_DIR)/synth.v scripts/cell_counts.py
 	python3 scripts/cell_counts.py $< --title "Cells by unit at synthesis" > $@
@@ -175,7 +201,7 @@ kit_libs = $(subst _SS_,_$(1)_,$(foreach vt,L R SL,$(sort $(wildcard $(KIT_LIB_D
 view_model = $(VIEWS_DIR)/dsc_$(if $(filter shift,$(1)),shift_)$(2).lib
 check_lef = python3 scripts/check_lef.py $(VIEWS_DIR)/dsc.lef --def $(BUILD_DIR)/eco.def --netlist $(VIEWS_DIR)/dsc.v
 check_liberty = python3 scripts/check_liberty.py $(call view_model,$(1),$(2)) --mode $(1) --corner $(2) --sdc $(VIEWS_DIR)/dsc_$(1)_$(2).sdc \
-  --limits signoff/$(GRADE).limits.toml --config signoff/$(GRADE).toml \
+  --limits signoff/$(CONFIG).limits.toml --config signoff/$(CONFIG).toml \
   --driver-lib $(call port_driver_lib,$(2)) --work $(VIEWS_DIR)/check_$(1)_$(2)$(3)
 check_netlist = python3 scripts/check_netlist.py $(1) --corner $(3) --sdc $(VIEWS_DIR)/dsc_$(2)_$(3).sdc --spef $(VIEWS_DIR)/dsc_$(3).spef \
   --lib $(call kit_libs,$(3)) --timer "$(LAYOUT)" --expected $(NETLIST_READ_EXPECTED) --work $(VIEWS_DIR)/netlist_$(2)_$(3)$(4)
@@ -291,14 +317,16 @@ orientation-check-bad:
 	fi; \
 	echo "orientation-check-bad: release 1.0 abstract caught"; grep "^MISS" $(ORIENT_DIR)/release-1.0/report.txt
 
-# Supply bump sites for the sign-off drop check, from the M9 straps of the floorplan
+# Supply bump sites for the sign-off drop check, from the M9 straps of the floorplan, one file for
+# each outline
+BUMP_SITES := signoff/$(if $(filter portrait,$(OUTLINE)),dsc_tall,dsc).bumps.toml
 bump-sites: $(BUILD_DIR)/floorplan.def scripts/bump_sites.py
-	python3 scripts/bump_sites.py $< --out signoff/dsc.bumps.toml
+	python3 scripts/bump_sites.py $< --out $(BUMP_SITES)
 
 # Constraints and taps of the placed design, by the sign-off command
 EARLY_OUT ?= $(BUILD_DIR)/signoff-early
 early: $(BUILD_DIR)/place.def
-	signoff run signoff/$(GRADE).toml --early $< --out $(EARLY_OUT)
+	signoff run signoff/$(CONFIG).toml --early $< --out $(EARLY_OUT)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(BUILD_DIR)/synth.v $(BUILD_DIR)/place.v
@@ -323,7 +351,7 @@ trial-paths: $(BUILD_DIR)/$(TRIAL_STAGE).odb
 	@mkdir -p $(TRIAL_DIR)
 	TRIAL_DB=$< TRIAL_OUT=$(TRIAL_DIR)/$(TRIAL_STAGE)_paths.txt $(if $(filter eco final,$(TRIAL_STAGE)),TRIAL_SPEF=$(BUILD_DIR)/$(TRIAL_STAGE)_SS.spef) \
 	  $(LAYOUT) scripts/trial_paths.tcl > $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.log 2>&1 || { tail -5 $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.log; exit 1; }
-	python3 scripts/trial_paths.py $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.txt --title "$(GRADE), $(TRIAL_STAGE) stage" | tee $(TRIAL_DIR)/$(TRIAL_STAGE)_classes.txt
+	python3 scripts/trial_paths.py $(TRIAL_DIR)/$(TRIAL_STAGE)_paths.txt --title "$(CONFIG), $(TRIAL_STAGE) stage" | tee $(TRIAL_DIR)/$(TRIAL_STAGE)_classes.txt
 
 # Proof that the loader's product mutant cannot reach an output, with damaged copies that must fail
 PROOF_DIR ?= build/proof
@@ -343,13 +371,13 @@ ci:
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
-	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(GRADE).limits.toml
+	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml
 
 # The same check on damaged copies of the placed design, each of which it must fail
 check-floorplan-bad: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
 	@for damage in turn-sram pin-side plain-flop supply-layer utilization halo; do \
 	  status=0; \
-	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(GRADE).limits.toml --perturb $$damage \
+	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml --perturb $$damage \
 	    > $(BUILD_DIR)/check_floorplan_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-floorplan: $$damage caught"; grep MISS $(BUILD_DIR)/check_floorplan_$$damage.txt | head -2; \
@@ -380,7 +408,7 @@ pictures: $(BUILD_DIR)/place.def
 
 # The README's picture: the floorplan of the last stage, with the standard cells coloured by unit
 LAYOUT_PICTURE_DEF ?= $(or $(wildcard $(BUILD_DIR)/eco.def),$(BUILD_DIR)/final.def)
-LAYOUT_PICTURE ?= runs/layout$(if $(filter dsc_fast,$(GRADE)),-fast).png
+LAYOUT_PICTURE ?= runs/layout$(if $(filter dsc_fast,$(CONFIG)),-fast)$(if $(filter dsc_tall,$(CONFIG)),-tall).png
 layout-picture: $(LAYOUT_PICTURE_DEF)
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $< $(LAYOUT_PICTURE)
 
@@ -407,12 +435,16 @@ ifeq ($(BENCH_PERIOD_NS),)
 $(error no core period for the grade $(GRADE) in constraints/dsc_grade.sdc)
 endif
 
-# Power targets of each grade: standard-cell power at full load and at idle, SS, in mW. The 1.2 GHz
-# grade's full-load target is release 1.2's energy per run at its clock, and its idle power is held
-# to the specification's share of full load alone.
-ifeq ($(GRADE),dsc)
+# Power targets of each configuration: standard-cell power at full load and at idle, SS, in mW. The
+# 1.2 GHz grade's full-load target is release 1.2's energy per run at its clock, and its idle power
+# is held to the specification's share of full load alone. The portrait layout's full load may take
+# 3% more than sign-off run 10's 19.261 mW, for its longer wires.
+ifeq ($(CONFIG),dsc)
 POWER_LOAD_TARGET ?= 19.4
 POWER_IDLE_TARGET ?= 1.99
+else ifeq ($(CONFIG),dsc_tall)
+POWER_LOAD_TARGET ?= 19.84
+POWER_IDLE_TARGET ?= 2.0
 else
 POWER_LOAD_TARGET ?= 24.9
 POWER_IDLE_TARGET ?=
@@ -426,7 +458,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  elif grep -q "^$(GRADE)-$$check " tb/pending 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in tb/pending"; \
+	  elif grep -q "^$(CONFIG)-$$check " tb/pending 2>/dev/null; then open=$$((open + 1)); echo "own-checks: $$check is open in tb/pending"; \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$open open, $$failed failed"; \
@@ -536,19 +568,20 @@ control-slack:
 	exit $$status
 
 # The design from RTL to GDS with its views, then the sign-off command and the own checks, for one
-# grade with signoff-grade and for both with signoff. Both grades are built side by side and signed
-# off one after the other, the 1.0 GHz grade's own checks running beside the 1.2 GHz grade's
-# sign-off. The sign-off command stops the target on a failure that the pending list does not
-# hold, and so do the own checks.
+# configuration with signoff-grade and for all three with signoff. The configurations are built side
+# by side, the portrait layout from the 1.0 GHz grade's netlist once that is made, and signed off one
+# after the other, each one's own checks running beside the next one's sign-off. The sign-off
+# command stops the target on a failure that the pending list does not hold, and so do the own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-GRADES := dsc dsc_fast
-.PHONY: signoff signoff-grade signoff-run grade-checks build-grade $(GRADES:%=build-%) $(GRADES:%=signoff-run-%) $(GRADES:%=grade-checks-%)
+CONFIGS := dsc dsc_fast dsc_tall
+config_args = $(if $(filter dsc_tall,$(1)),GRADE=dsc OUTLINE=portrait SHARED_NETLIST_DIR=build/dsc -o build/dsc/synth.v,GRADE=$(1))
+.PHONY: signoff signoff-grade signoff-run grade-checks build-grade $(CONFIGS:%=build-%) $(CONFIGS:%=signoff-run-%) $(CONFIGS:%=grade-checks-%)
 build-grade:
 	$(MAKE) synth floorplan place cts route finish eco gds views
 
 signoff-run:
-	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 grade-checks:
 	$(MAKE) own-checks
@@ -557,19 +590,22 @@ grade-checks:
 signoff-grade: signoff-run
 	$(MAKE) grade-checks
 
-$(GRADES:%=build-%): build-%:
-	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* build-grade > build/$*.log 2>&1 \
+$(CONFIGS:%=build-%): build-%:
+	$(MAKE) --no-print-directory $(call config_args,$*) BUILD_DIR=build/$* build-grade > build/$*.log 2>&1 \
 	  || { tail -20 build/$*.log; echo "signoff: the $* build failed, see build/$*.log"; exit 1; }
 
-$(GRADES:%=signoff-run-%): signoff-run-%:
-	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* signoff-run
+$(CONFIGS:%=signoff-run-%): signoff-run-%:
+	$(MAKE) --no-print-directory $(call config_args,$*) BUILD_DIR=build/$* signoff-run
 
-$(GRADES:%=grade-checks-%): grade-checks-%:
-	$(MAKE) --no-print-directory GRADE=$* BUILD_DIR=build/$* grade-checks
+$(CONFIGS:%=grade-checks-%): grade-checks-%:
+	$(MAKE) --no-print-directory $(call config_args,$*) BUILD_DIR=build/$* grade-checks
 
 signoff:
 	@mkdir -p build
-	$(MAKE) -j 2 build-dsc build-dsc_fast
+	$(MAKE) --no-print-directory GRADE=dsc BUILD_DIR=build/dsc synth > build/dsc-synth.log 2>&1 \
+	  || { tail -20 build/dsc-synth.log; echo "signoff: the 1.0 GHz synthesis failed, see build/dsc-synth.log"; exit 1; }
+	$(MAKE) -j 3 build-dsc build-dsc_fast build-dsc_tall
 	$(MAKE) signoff-run-dsc
 	$(MAKE) -j 2 -O grade-checks-dsc signoff-run-dsc_fast
-	$(MAKE) grade-checks-dsc_fast
+	$(MAKE) -j 2 -O grade-checks-dsc_fast signoff-run-dsc_tall
+	$(MAKE) grade-checks-dsc_tall

@@ -19,6 +19,39 @@ set grade $::env(DSC_GRADE)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$grade"}]
 set func_sdc constraints/dsc_func.sdc
 
+# Outline, beside the grade: landscape for both grades of the base block, portrait for the derivative
+# of the 1.0 GHz grade. Each outline's size and rules stand in flow/outlines.toml, which the
+# floorplan and spare checks read too.
+proc read_outline {path name} {
+  set values [dict create]
+  set table ""
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || [regexp {^\[(\w+)\]$} $line -> table]} {
+      continue
+    }
+    if {$table ne $name} {
+      continue
+    }
+    if {![regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+      error "outlines: cannot read the line '$line' of $path"
+    }
+    dict set values $key [string map {\" "" , " " [ "" ] ""} $value]
+  }
+  if {[dict size $values] == 0} {
+    error "outlines: no outline $name in $path"
+  }
+  return $values
+}
+set outline [expr {[info exists ::env(DSC_OUTLINE)] ? $::env(DSC_OUTLINE) : "landscape"}]
+if {$outline ni {landscape portrait}} {
+  error "DSC_OUTLINE must name the outline, landscape or portrait"
+}
+set outline_rules [read_outline flow/outlines.toml $outline]
+
 # Threads, fixed so that results repeat
 set threads 4
 
@@ -29,11 +62,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DHL* DLL* DFFL* SDFL* DFFHQx4* DFF*
 # HB delay cells, freed for hold repair at the SRAM inputs, where one replaces several buffers
 set hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 
-# Floorplan size and outline: release 1.1's core at both grades, 246.672 x 162.000 um inside a
-# margin of 2.16 um, planned at 46% starting utilization and about 3:2
+# Floorplan size: the outline's core inside a margin of 2.16 um, planned at 46% starting
+# utilization. The landscape core is release 1.1's, 246.672 x 162.000 um at about 3:2, at both
+# grades; the portrait core keeps its area in 161.568 x 247.32 um at about 2:3.
 set target_utilization 0.46
-set release_core_width 246.672
-set release_core_height 162.000
+set core_width [dict get $outline_rules core_width]
+set core_height [dict get $outline_rules core_height]
 set core_margin 2.16
 
 # SRAM row and channels, in um

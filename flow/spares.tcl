@@ -12,9 +12,10 @@ set core [$block getCoreArea]
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Cluster points: one row across the north band, two across the south band with the lane units and
-# the window anchor, two columns of three in the center column, and one under the table SRAM
-proc spare_points {} {
+# Cluster points of the landscape outline: one row across the north band, two across the south band
+# with the lane units and the window anchor, two columns of three in the center column, and one
+# under the table SRAM
+proc spare_points_landscape {} {
   global core dbu row_y sram_height row_halo center_x center_width spare_columns table_x table_y
   set left [expr {double([$core xMin]) / $dbu}]
   set right [expr {double([$core xMax]) / $dbu}]
@@ -36,6 +37,45 @@ proc spare_points {} {
   }
   lappend points [list [expr {($table_x + $right) / 2}] [expr {($row_y + $table_y) / 2}]]
   return $points
+}
+
+# Cluster points of the portrait outline, 37 as in the landscape one: five across the north band, six
+# across the south band, two rows of six across the middle band with the window, crossbar and lane
+# units, two columns of three in each center column, one under the table and one in the register
+# strip beside the south row
+proc spare_points_portrait {} {
+  global core dbu north_row_y south_row_y sram_height row_halo center_x center_width table_x table_y pin_channel
+  set left [expr {double([$core xMin]) / $dbu}]
+  set right [expr {double([$core xMax]) / $dbu}]
+  set bottom [expr {double([$core yMin]) / $dbu}]
+  set top [expr {double([$core yMax]) / $dbu}]
+  set points {}
+  foreach y [list [expr {($north_row_y + $sram_height + $row_halo + $top) / 2}] [expr {($bottom + $south_row_y - $row_halo) / 2}]] count {5 6} {
+    for {set column 0} {$column < $count} {incr column} {
+      lappend points [list [expr {$left + ($column + 0.5) * ($right - $left) / $count}] $y]
+    }
+  }
+  set middle_low [expr {$south_row_y + $sram_height + $row_halo}]
+  set middle_high [expr {$north_row_y - $row_halo}]
+  foreach fraction {0.3 0.7} {
+    for {set column 0} {$column < 6} {incr column} {
+      lappend points [list [expr {$left + ($column + 0.5) * ($right - $left) / 6}] [expr {$middle_low + $fraction * ($middle_high - $middle_low)}]]
+    }
+  }
+  foreach row_y [list $north_row_y $south_row_y] {
+    foreach fraction {0.1667 0.5 0.8333} {
+      foreach side {0.25 0.75} {
+        lappend points [list [expr {$center_x + $side * $center_width}] [expr {$row_y + $fraction * $sram_height}]]
+      }
+    }
+  }
+  lappend points [list [expr {($table_x + $right) / 2}] [expr {($north_row_y + $table_y) / 2}]]
+  lappend points [list [expr {($table_x - $pin_channel + $right) / 2}] [expr {$south_row_y + $sram_height / 2}]]
+  return $points
+}
+
+proc spare_points {} {
+  spare_points_$::outline
 }
 
 # Free spans of a row, in database units, between the cells already placed on it

@@ -1,0 +1,186 @@
+# Portrait floorplan: two SRAM rows around a middle band, sourced by flow/floorplan.tcl
+#
+# A tile SRAM cannot turn by 90 degrees, since its pins are M4 shapes on a long edge and M4 runs
+# east-west, so the portrait outline stacks two rows of four. The north row holds the even-row banks
+# and the south row the odd-row banks, so that every window read takes half its data from each row.
+# In each row the word-0 pair stands west of a center column, mirrored so that its pins face east,
+# and the word-1 pair east of it in R0, so that each read takes one word from each side. The south
+# row is flipped north to south, so that the read pins of both rows, in the lowest 37 um of the pin
+# edge in R0, face the middle band, and its write data and address pins face the south band.
+
+# Find the SRAM rows, each pair sorted from the center column outward: buffer 0 inner, buffer 1 outer
+set tile_srams [instances_of $tile_sram]
+set table [lindex [instances_of $table_sram] 0]
+set rows [dict create]
+foreach row {north south} parity {r0 r1} {
+  foreach side {west east} word {w0 w1} {
+    set pair {}
+    foreach inst $tile_srams {
+      if {[string match *u_ram_b?_${parity}_${word}* [$inst getName]]} {
+        lappend pair $inst
+      }
+    }
+    if {[llength $pair] != 2} {
+      error "expected two SRAMs of row $parity and word $word, found [llength $pair]"
+    }
+    dict set rows $row $side $pair
+  }
+}
+if {$table eq ""} {
+  error "no table SRAM"
+}
+set sram_master [[lindex $tile_srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set table_master [$table getMaster]
+set table_width [expr {double([$table_master getWidth]) / $dbu}]
+set table_height [expr {double([$table_master getHeight]) / $dbu}]
+
+# Each row: an outer channel, two SRAMs with a pin channel between them, the center column, two SRAMs
+# with their channel, the channel before the table and the table, and the outer channel; the south
+# row leaves the table's place and its channel to the register strip
+set row_width [expr {2 * $outer_channel + 5 * $sram_width + 3 * $pin_channel}]
+set center_width [expr {$core_width - $row_width}]
+if {$table_width != $sram_width} {
+  error "the table SRAM is [format %.3f $table_width] um wide, where the rows assume the tile SRAMs' [format %.3f $sram_width] um"
+}
+
+# Bands: the rows split what the SRAMs leave into a middle band of about 50 um and north and south
+# bands of about 14 um. An SRAM in R0 or MY keeps its M4 pins on track at a height that is a multiple
+# of 2.16 um from the core's edge (eight rows, 45 M4 pitches); one flipped north to south needs
+# 1.08 um more, since its pins then stand 36 nm above a whole pitch from its top edge.
+set bands [expr {$core_height - 2 * $sram_height}]
+set south_row_y [expr {$core_margin + [snap [expr {0.18 * $bands - 1.08}] 2.16] + 1.08}]
+set north_row_y [expr {$core_margin + [snap [expr {$core_height - 0.18 * $bands - $sram_height}] 2.16]}]
+set middle_band [expr {$north_row_y - $south_row_y - $sram_height}]
+puts [format "Core %.3f x %.3f um (%.2f:1), rows of %.2f um with center columns of %.3f um" \
+  $core_width $core_height [expr {$core_width / $core_height}] $row_width $center_width]
+puts [format "South row from y %.3f, north row from y %.3f um: south band %.2f, middle band %.2f, north band %.2f um" \
+  $south_row_y $north_row_y [expr {$south_row_y - $core_margin}] $middle_band \
+  [expr {$core_margin + $core_height - $north_row_y - $sram_height}]]
+
+# An MY copy on the chip's grid keeps its M5 pins on track only if the die is an odd number of half
+# M5 pitches wide, so the east margin gives up 24 nm
+set die_width [expr {(floor(($core_width + 2 * $core_margin) / 0.048 - 0.5) + 0.5) * 0.048}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place both rows. West of the center column the pins face east (MY, or R180 flipped), east of it
+# they face west (R0, or MX flipped).
+set center_x [expr {$core_margin + $outer_channel + 2 * $sram_width + $pin_channel}]
+foreach row {north south} y [list $north_row_y $south_row_y] west {MY R180} east {R0 MX} {
+  set x [expr {$center_x - $sram_width}]
+  foreach inst [dict get $rows $row west] {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $west -exact
+    set x [expr {$x - $sram_width - $pin_channel}]
+  }
+  set x [expr {$center_x + $center_width}]
+  foreach inst [dict get $rows $row east] {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $east -exact
+    set x [expr {$x + $sram_width + $pin_channel}]
+  }
+}
+
+# Stand the table SRAM at the east end of the north row, level with the row's top, pins facing west,
+# as in the base: its address comes from the region loader in the north center column
+set table_x [expr {$center_x + $center_width + 2 * ($sram_width + $pin_channel)}]
+set table_y [expr {$north_row_y + $sram_height - $table_height}]
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
+foreach inst [concat $tile_srams $table] {
+  $inst setPlacementStatus FIRM
+}
+puts [format "Center columns from x %.3f to %.3f um, table from x %.3f and y %.3f um" \
+  $center_x [expr {$center_x + $center_width}] $table_x $table_y]
+
+# Stop on an SRAM out of place
+source flow/macro_check.tcl
+
+# Cut the rows around the SRAMs and place taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+source flow/pdn.tcl
+
+# Keep global placement out of the narrow channels beside the SRAMs, over the height that both
+# neighbours share; repair may still use them for hold buffers
+set core_left $core_margin
+set core_right [expr {$core_margin + $core_width}]
+foreach row {north south} y [list $north_row_y $south_row_y] {
+  set boxes [list [list $core_left $core_left $y [expr {$y + $sram_height}]]]
+  foreach inst [concat $tile_srams $table] {
+    set box [$inst getBBox]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    if {$bottom >= $y - 1e-6 && $bottom < $y + $sram_height} {
+      lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] $bottom [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  lappend boxes [list $core_right $core_right $y [expr {$y + $sram_height}]]
+  set boxes [lsort -real -index 0 $boxes]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    set gap_low [lindex $left 1]
+    set gap_high [lindex $right 0]
+    set low [expr {max([lindex $left 2], [lindex $right 2]) - $row_halo}]
+    set high [expr {min([lindex $left 3], [lindex $right 3]) + $row_halo}]
+    if {$gap_high - $gap_low < 2 * $pin_channel && $high > $low} {
+      create_blockage -soft -region [list $gap_low $low $gap_high $high]
+    }
+  }
+}
+
+# Pins, each interface on its edge of the port table, centered on the units that it serves, on M5
+# to the north and south and on M4 and M6 to the west and east. The clock and reset pins enter on
+# the side that the outline's rules name; the APB clock and reset enter beside the APB pins.
+proc ports_named {patterns} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend names [$port getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+proc edge_span {edge middle half} {
+  format "%s:%.2f-%.2f" $edge [expr {$middle - $half}] [expr {$middle + $half}]
+}
+set center_mid [expr {$center_x + $center_width / 2}]
+set band_mid [expr {$south_row_y + $sram_height + $middle_band / 2}]
+set register_strip_mid [expr {($table_x - $pin_channel + $core_right) / 2}]
+set clock_side [dict get $outline_rules clock_pin_side]
+switch $clock_side {
+  north {
+    set clock_edge top
+    set clock_at [list [expr {$die_width / 2 - 0.48}] $die_height]
+    set reset_at [list [expr {$die_width / 2 + 0.48}] $die_height]
+  }
+  west {
+    set clock_edge left
+    set clock_at [list 0 [expr {$band_mid - 0.48}]]
+    set reset_at [list 0 [expr {$band_mid + 0.48}]]
+  }
+  east {
+    set clock_edge right
+    set clock_at [list $die_width [expr {$band_mid - 0.48}]]
+    set reset_at [list $die_width [expr {$band_mid + 0.48}]]
+  }
+  default {
+    error "no clock pin side $clock_side"
+  }
+}
+set clock_layer [expr {$clock_side eq "north" ? "M5" : "M4"}]
+place_pin -pin_name clk -layer $clock_layer -location $clock_at -force_to_die_boundary
+place_pin -pin_name rst_n -layer $clock_layer -location $reset_at -force_to_die_boundary
+place_pin -pin_name pclk -layer M5 -location [list [expr {$register_strip_mid - 0.48}] 0] -force_to_die_boundary
+place_pin -pin_name presetn -layer M5 -location [list [expr {$register_strip_mid + 0.48}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [ports_named src_*] -region [edge_span left $band_mid [expr {$middle_band / 2 - 1}]]
+set_io_pin_constraint -pin_names [ports_named cmd_*] -region [edge_span top $center_mid 20]
+set_io_pin_constraint -pin_names [ports_named pix_*] -region [edge_span right $band_mid [expr {$middle_band / 2 - 1}]]
+set_io_pin_constraint -pin_names [ports_named {apb_* sts_*}] -region [edge_span bottom $register_strip_mid 12]
+set_io_pin_constraint -pin_names [ports_named scan_*] -region [edge_span bottom $center_mid 16]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
