@@ -103,6 +103,13 @@ $(BUILD_DIR)/groute_m6.txt: $(BUILD_DIR)/groute_segments.txt scripts/sram_m6_use
 	python3 scripts/sram_m6_use.py $(BUILD_DIR)/place.def $< > $@
 	cat $@
 
+# Placement density by region of the outline, and each unit's area in each region
+.PHONY: regions
+regions: $(BUILD_DIR)/place_regions.txt
+$(BUILD_DIR)/place_regions.txt: $(BUILD_DIR)/place.def scripts/region_density.py scripts/outline_regions.py flow/outlines.toml
+	python3 scripts/region_density.py $< --outline $(OUTLINE) > $@
+	cat $@
+
 # Clock tree, with setup and hold repair at the slow and fast corners
 .PHONY: cts
 cts: $(BUILD_DIR)/cts.odb
@@ -259,9 +266,9 @@ $(VIEW_SDCS): $(VIEWS_DIR)/dsc_%.sdc: $(BUILD_DIR)/eco.odb $(CONSTRAINTS) $(FLOW
 # ECO's make passes the cells that it uses.
 SPARES_USED ?=
 spares_used = $(if $(SPARES_USED),--used $(SPARES_USED))
-$(VIEWS_DIR)/dsc_spares.txt: $(BUILD_DIR)/eco.def scripts/check_spares.py
+$(VIEWS_DIR)/dsc_spares.txt: $(BUILD_DIR)/eco.def scripts/check_spares.py scripts/outline_regions.py flow/outlines.toml
 	@mkdir -p $(VIEWS_DIR)
-	python3 scripts/check_spares.py $< --report $@ $(spares_used)
+	python3 scripts/check_spares.py $< --outline $(OUTLINE) --report $@ $(spares_used)
 
 $(VIEWS_DIR)/dsc.gds: $(BUILD_DIR)/final.gds
 $(VIEWS_DIR)/dsc.v: $(BUILD_DIR)/eco.v
@@ -371,17 +378,24 @@ ci:
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
-	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml
+	python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml --outline $(OUTLINE)
 
 # The same check on damaged copies of the placed design, each of which it must fail
 check-floorplan-bad: $(BUILD_DIR)/place.def $(BUILD_DIR)/synth.v
 	@for damage in turn-sram pin-side plain-flop supply-layer utilization halo; do \
 	  status=0; \
-	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml --perturb $$damage \
+	  python3 scripts/check_floorplan.py $< --netlist $(BUILD_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml --outline $(OUTLINE) --perturb $$damage \
 	    > $(BUILD_DIR)/check_floorplan_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-floorplan: $$damage caught"; grep MISS $(BUILD_DIR)/check_floorplan_$$damage.txt | head -2; \
 	done
+ifeq ($(OUTLINE),portrait)
+	@status=0; \
+	python3 scripts/check_floorplan.py $(SHARED_NETLIST_DIR)/place.def --netlist $(SHARED_NETLIST_DIR)/synth.v --limits signoff/$(CONFIG).limits.toml \
+	  --outline portrait > $(BUILD_DIR)/check_floorplan_landscape.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan: the landscape layout read against the portrait rules not caught (exit $$status)"; exit 1; fi; \
+	echo "check-floorplan: the landscape layout read against the portrait rules caught"; grep MISS $(BUILD_DIR)/check_floorplan_landscape.txt | head -3
+endif
 
 # Spare cell clusters against their plan, on the latest of the placed and final layouts, and the same
 # check on damaged copies, each of which it must fail
@@ -389,11 +403,11 @@ SPARES_DEF ?= $(or $(wildcard $(BUILD_DIR)/eco.def),$(BUILD_DIR)/place.def)
 SPARE_DAMAGES := no-spares drop-cluster drop-kind move-cluster unfix untie
 .PHONY: check-spares check-spares-bad
 check-spares:
-	python3 scripts/check_spares.py $(SPARES_DEF) $(spares_used)
+	python3 scripts/check_spares.py $(SPARES_DEF) --outline $(OUTLINE) $(spares_used)
 
 check-spares-bad:
 	@for damage in $(SPARE_DAMAGES); do \
-	  status=0; python3 scripts/check_spares.py $(SPARES_DEF) $(spares_used) --damage $$damage > $(BUILD_DIR)/check_spares_$$damage.txt || status=$$?; \
+	  status=0; python3 scripts/check_spares.py $(SPARES_DEF) --outline $(OUTLINE) $(spares_used) --damage $$damage > $(BUILD_DIR)/check_spares_$$damage.txt || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check-spares: $$damage not caught (exit $$status)"; exit 1; fi; \
 	  echo "check-spares: $$damage caught"; grep MISS $(BUILD_DIR)/check_spares_$$damage.txt | head -2; \
 	done

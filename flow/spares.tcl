@@ -39,10 +39,11 @@ proc spare_points_landscape {} {
   return $points
 }
 
-# Cluster points of the portrait outline, 37 as in the landscape one: five across the north band, six
-# across the south band, two rows of six across the middle band with the window, crossbar and lane
-# units, two columns of three in each center column, one under the table and one in the register
-# strip beside the south row
+# Cluster points of the portrait outline, 37 as in the landscape one: five across each of the north
+# and south bands, two rows of six across the middle band with the window, crossbar and lane units,
+# two columns of three in each center column, one under the table and two in the register strip
+# beside the south row. One cluster in the strip left cells at its north-east and south-west corners
+# over 40 um from a cluster, wherever it stood.
 proc spare_points_portrait {} {
   global core dbu north_row_y south_row_y sram_height row_halo center_x center_width table_x table_y pin_channel
   set left [expr {double([$core xMin]) / $dbu}]
@@ -50,7 +51,7 @@ proc spare_points_portrait {} {
   set bottom [expr {double([$core yMin]) / $dbu}]
   set top [expr {double([$core yMax]) / $dbu}]
   set points {}
-  foreach y [list [expr {($north_row_y + $sram_height + $row_halo + $top) / 2}] [expr {($bottom + $south_row_y - $row_halo) / 2}]] count {5 6} {
+  foreach y [list [expr {($north_row_y + $sram_height + $row_halo + $top) / 2}] [expr {($bottom + $south_row_y - $row_halo) / 2}]] count {5 5} {
     for {set column 0} {$column < $count} {incr column} {
       lappend points [list [expr {$left + ($column + 0.5) * ($right - $left) / $count}] $y]
     }
@@ -70,7 +71,9 @@ proc spare_points_portrait {} {
     }
   }
   lappend points [list [expr {($table_x + $right) / 2}] [expr {($north_row_y + $table_y) / 2}]]
-  lappend points [list [expr {($table_x - $pin_channel + $right) / 2}] [expr {$south_row_y + $sram_height / 2}]]
+  foreach fraction {0.3 0.75} {
+    lappend points [list [expr {($table_x - $pin_channel + $right) / 2}] [expr {$south_row_y + $fraction * $sram_height}]]
+  }
   return $points
 }
 

@@ -12,6 +12,7 @@ sys.dont_write_bytecode = True
 from check_report import CannotRun, Report, run_check
 from layout_cells import PHYSICAL_ONLY, Layout, LayoutError, box_of, lef_sizes
 from cell_counts import unit_of
+from outline_regions import OUTLINES, OutlineError, Regions, read_outline
 
 # Spare cell targets
 CLUSTERS = 37
@@ -27,29 +28,24 @@ SHARE_RANGE = (0.008, 0.015)
 CLUSTER_SPAN = 10.0
 UNIT_DISTANCE = 40.0
 CHANNEL_DISTANCE = 70.0
-CHANNEL_WIDTH = 10.0
-CENTER_CLUSTERS = 6
-SOUTH_CLUSTERS = 20
+# Minimum clusters by region stand in the outlines file as spare_clusters_<region>
+MINIMUM_KEY = re.compile(r"^spare_clusters_(\w+)$")
 DAMAGES = ("no-spares", "drop-cluster", "drop-kind", "move-cluster", "unfix", "untie", "used-tied")
 OUTPUT_PINS = ("Y", "QN", "H", "L")
 CLUSTER_NAME = re.compile(r"^(spare_\d+)_")
 
 
-def region_of(x, y, row, center):
-    if y > row[1]:
-        return "north band"
-    if y < row[0]:
-        return "south band"
-    if center[0] <= x <= center[1]:
-        return "center column"
-    return "SRAM row"
+# Spare regions: the pin channels and the room under the table count with the rest of the SRAM rows
+def region_of(x, y, regions):
+    region = regions.region_of(x, y)
+    return regions.rest if region in ("pin channels", "under the table") else region
 
 
-def damage(layout, kind, used):
+def damage(layout, kind, used, moved_cluster=None):
     spares = [component for component in layout.components if component.name.startswith("spare_")]
     if not spares:
         raise CannotRun("the layout has no spare cells to damage")
-    first = CLUSTER_NAME.match(spares[0].name).group(1)
+    first = moved_cluster or CLUSTER_NAME.match(spares[0].name).group(1)
     if kind == "no-spares":
         layout.components = [component for component in layout.components if not component.name.startswith("spare_")]
     elif kind == "drop-cluster":
@@ -87,46 +83,73 @@ def damage(layout, kind, used):
 def check(args):
     try:
         sizes = lef_sizes(args.lef)
+        outline = read_outline(args.outlines, args.outline)
+        print(f"Reading {args.design}, {args.outline} outline")
         layout = Layout(args.design, sections=("COMPONENTS", "NETS"))
         used = set(open(args.used).read().split()) if args.used else set()
-    except (OSError, LayoutError) as error:
+    except (OSError, LayoutError, OutlineError) as error:
         raise CannotRun(str(error))
     if args.used and not used:
         raise CannotRun(f"{args.used} names no cell")
+
+    def center_of(component):
+        left, bottom, right, top = box_of(component, sizes)
+        return ((left + right) / 2, (bottom + top) / 2)
+
+    # Regions of the outline around the SRAM rows, and the minimum clusters in each
+    srams = [component for component in layout.components if component.master.startswith("fakeram")]
+    for sram in srams:
+        if sram.master not in sizes or sram.place is None:
+            raise CannotRun(f"{sram.name} has no LEF size or is not placed")
+    try:
+        regions = Regions(outline, layout.core(), {sram.name: (sram.master, box_of(sram, sizes)) for sram in srams})
+    except (OutlineError, LayoutError) as error:
+        raise CannotRun(str(error))
+    minimums = {}
+    for key, value in outline.items():
+        found = MINIMUM_KEY.match(key)
+        if found:
+            region = found.group(1).replace("_", " ")
+            if region not in regions.names or not isinstance(value, int):
+                raise CannotRun(f"{args.outlines}: {key} = {value!r} names no region of the {args.outline} outline, or no count")
+            minimums[region] = value
+    if not minimums:
+        raise CannotRun(f"{args.outlines} gives the {args.outline} outline no spare_clusters_ minimum")
+
+    # The moved cluster is the first of the first region with a minimum, so that the move shows
     if args.damage:
-        damage(layout, args.damage, used)
-        print(f"Damage: {args.damage}")
+        moved = None
+        if args.damage == "move-cluster":
+            first_region = next(iter(minimums))
+            points = collections.defaultdict(list)
+            for component in layout.components:
+                found = CLUSTER_NAME.match(component.name)
+                if found and component.place and component.master in sizes:
+                    points[found.group(1)].append(center_of(component))
+            moved = next((name for name, cells in sorted(points.items())
+                          if region_of(sum(x for x, y in cells) / len(cells), sum(y for x, y in cells) / len(cells), regions) == first_region), None)
+            if moved is None:
+                raise CannotRun(f"no cluster in the {first_region} to move")
+        damage(layout, args.damage, used, moved)
+        print(f"Damage: {args.damage}{f' ({moved} moved 60 um east)' if moved else ''}")
 
     # Spares by cluster, and the logic cells that they serve
     clusters = collections.defaultdict(list)
     logic = []
-    srams = []
     for component in layout.components:
         if component.master not in sizes:
             raise CannotRun(f"no LEF size for {component.master}")
         if component.place is None:
             raise CannotRun(f"{component.name} is not placed")
         if component.master.startswith("fakeram"):
-            srams.append(component)
             continue
         found = CLUSTER_NAME.match(component.name)
         if found:
             clusters[found.group(1)].append(component)
         elif not PHYSICAL_ONLY.match(component.master):
             logic.append(component)
-    if not srams or not logic:
-        raise CannotRun(f"{args.design} holds {len(srams)} SRAMs and {len(logic)} logic cells")
-
-    def center_of(component):
-        left, bottom, right, top = box_of(component, sizes)
-        return ((left + right) / 2, (bottom + top) / 2)
-
-    # SRAM row and center column, for the regions in the report
-    tile_srams = [sram for sram in srams if sram.master == "fakeram_256x128"]
-    row = (min(sram.place[2] for sram in tile_srams), max(sram.place[2] + sizes[sram.master][1] for sram in tile_srams))
-    gaps = sorted((sram.place[1], sram.place[1] + sizes[sram.master][0]) for sram in tile_srams)
-    widest = max(zip(gaps, gaps[1:]), key=lambda pair: pair[1][0] - pair[0][1], default=None)
-    center = (widest[0][1], widest[1][0]) if widest else (0.0, 0.0)
+    if not logic:
+        raise CannotRun(f"{args.design} holds {len(srams)} SRAMs and no logic cells")
 
     report = Report()
     spares = [cell for cells in clusters.values() for cell in cells]
@@ -161,15 +184,13 @@ def check(args):
                  if not sprawling else '; '.join(sprawling[:3]))
 
     # Regions that need them most
-    regions = collections.Counter(region_of(x, y, row, center) for x, y in centers.values())
-    report.check(regions["center column"] >= CENTER_CLUSTERS and regions["south band"] >= SOUTH_CLUSTERS, "regions",
-                 ", ".join(f"{count} in the {region}" for region, count in sorted(regions.items())))
+    counts = collections.Counter(region_of(x, y, regions) for x, y in centers.values())
+    short = [f"{counts[region]} of {minimum} in the {region}" for region, minimum in minimums.items() if counts[region] < minimum]
+    held = ", ".join(f"{count} in the {region}" for region, count in sorted(counts.items())) or "no cluster"
+    report.check(not short, "regions", held + (f"; short: {', '.join(short)}" if short else ""))
 
     # Distance from every logic cell of each unit to its nearest cluster, with a looser bound in the
     # narrow channels beside the SRAMs, which hold their hold buffers and no cluster
-    edges = sorted([(left, left) for left in (layout.core()[0],)] + [(layout.core()[2], layout.core()[2])] +
-                   [(sram.place[1], sram.place[1] + sizes[sram.master][0]) for sram in srams])
-    channels = [(low[1], high[0]) for low, high in zip(edges, edges[1:]) if 0 < high[0] - low[1] < CHANNEL_WIDTH]
     far = {"field": {}, "channels": {}}
     if not centers:
         report.check(False, "spacing", "no cluster to measure from")
@@ -179,7 +200,7 @@ def check(args):
             if unit.startswith("("):
                 continue
             x, y = center_of(cell)
-            place = "channels" if row[0] <= y <= row[1] and any(low <= x <= high for low, high in channels) else "field"
+            place = "channels" if regions.region_of(x, y) == "pin channels" else "field"
             distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers.values())
             if distance > far[place].get(unit, (0.0, ""))[0]:
                 far[place][unit] = (distance, cell.name)
@@ -232,13 +253,13 @@ def check(args):
                  if not untied else f"{len(untied)} faults: {'; '.join(untied[:3])}")
 
     if args.report:
-        write_report(args, clusters, centers, row, center, used)
+        write_report(args, clusters, centers, regions, used)
 
     print(f"spare cells: {'PASS' if report.misses == 0 else 'FAIL'}, {len(clusters)} clusters, {len(spares)} cells, {100 * share:.2f}%")
     return 0 if report.misses == 0 else 1
 
 
-def write_report(args, clusters, centers, row, center, used):
+def write_report(args, clusters, centers, regions, used):
     lines = [
         "# Spare cell clusters of dsc, generated by make views (scripts/check_spares.py) from the final layout; do not edit.",
         "# Coordinates in um from the lower-left corner of an R0 copy: cluster centers, then each cell's origin.",
@@ -247,7 +268,7 @@ def write_report(args, clusters, centers, row, center, used):
     ]
     for name in sorted(clusters):
         x, y = centers[name]
-        lines.append(f"{name:<10} {x:8.2f} {y:8.2f}  {region_of(x, y, row, center)}")
+        lines.append(f"{name:<10} {x:8.2f} {y:8.2f}  {region_of(x, y, regions)}")
     lines += ["", f"{'cell':<24} {'master':<22} {'x':>8} {'y':>8}  orientation"]
     for name in sorted(clusters):
         for cell in sorted(clusters[name], key=lambda cell: cell.name):
@@ -264,6 +285,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the spare cell clusters of a placed or routed DEF to their plan.")
     parser.add_argument("design", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell sizes (default: the kit's)")
+    parser.add_argument("--outline", choices=OUTLINES, default="landscape")
+    parser.add_argument("--outlines", default="flow/outlines.toml", help="size and rules of each outline")
     parser.add_argument("--report", help="write the cluster report here")
     parser.add_argument("--damage", choices=DAMAGES, help="damage the layout as read, which the check must fail")
     parser.add_argument("--used", help="file of the spare cells that an ECO uses, one a line")

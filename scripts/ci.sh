@@ -8,7 +8,7 @@ passed=0
 run_start=$SECONDS
 
 # Keep the settings of the calling make away from the steps' own make calls
-unset MAKEFLAGS MFLAGS MAKELEVEL BUILD_DIR GRADE DSC_GRADE
+unset MAKEFLAGS MFLAGS MAKELEVEL BUILD_DIR GRADE DSC_GRADE OUTLINE DSC_OUTLINE SHARED_NETLIST_DIR
 
 # Run one step and stop the run at its first failure
 step() {
@@ -33,19 +33,24 @@ mkdir -p "$ci_dir"
 step cases python3 model/gen_cases.py --check
 step function signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff-function" -j "$jobs"
 
-# Each grade from synthesis through placement, with its checks
-for grade in dsc dsc_fast; do
-  build_dir=$ci_dir/$grade
-  step "$grade flow" make GRADE=$grade BUILD_DIR="$build_dir" synth floorplan place
-  # The flow's own checks on damaged inputs do not depend on the grade, so they run once
-  if [ "$grade" = dsc ]; then
-    step "$grade flow-bad-inputs" make GRADE=$grade BUILD_DIR="$build_dir" ci-bad-inputs
+# Each configuration from synthesis through placement, with its checks. The portrait layout takes
+# the 1.0 GHz grade's netlist from that grade's build folder.
+for config in dsc dsc_fast dsc_tall; do
+  build_dir=$ci_dir/$config
+  case $config in
+    dsc_tall) settings=(GRADE=dsc OUTLINE=portrait SHARED_NETLIST_DIR="$ci_dir/dsc" BUILD_DIR="$build_dir") ;;
+    *) settings=(GRADE=$config BUILD_DIR="$build_dir") ;;
+  esac
+  step "$config flow" make "${settings[@]}" synth floorplan place
+  # The flow's own checks on damaged inputs do not depend on the configuration, so they run once
+  if [ "$config" = dsc ]; then
+    step "$config flow-bad-inputs" make "${settings[@]}" ci-bad-inputs
   fi
-  step "$grade equivalence" make GRADE=$grade BUILD_DIR="$build_dir" equivalence
-  step "$grade equivalence-bad" make GRADE=$grade BUILD_DIR="$build_dir" equivalence-bad
-  step "$grade early" make GRADE=$grade BUILD_DIR="$build_dir" EARLY_OUT="$ci_dir/signoff-early-$grade" early
-  step "$grade floorplan-checks" make GRADE=$grade BUILD_DIR="$build_dir" check-floorplan check-floorplan-bad
-  step "$grade spare-cells" make GRADE=$grade BUILD_DIR="$build_dir" check-spares check-spares-bad
+  step "$config equivalence" make "${settings[@]}" equivalence
+  step "$config equivalence-bad" make "${settings[@]}" equivalence-bad
+  step "$config early" make "${settings[@]}" EARLY_OUT="$ci_dir/signoff-early-$config" early
+  step "$config floorplan-checks" make "${settings[@]}" check-floorplan check-floorplan-bad
+  step "$config spare-cells" make "${settings[@]}" check-spares check-spares-bad
 done
 
 echo "ci: all steps passed in $((SECONDS - run_start)) s"
