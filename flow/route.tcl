@@ -15,8 +15,8 @@ open_stage cts
 # column is the tightest place for east-west tracks: release 1.1 routed there with 0.25 on M2,
 # and release 1.3, whose smaller cells and longer scan links add wire there, left one gcell edge
 # at capacity with 0.25 and routed clean with 0.2 and 0.15, without router markers.
-set_global_routing_layer_adjustment M2 0.2
-set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M2 $m2_adjustment
+set_global_routing_layer_adjustment M3 $m3_adjustment
 
 # Route on gcells, weighting nets by slack
 set congestion_report $build_dir/route_congestion.rpt

@@ -101,6 +101,15 @@ set supply_top_layer M9
 # Placement
 set place_density 0.50
 
+# Global route: shares of M2 and M3 kept for pin access (see flow/route.tcl). In the portrait outline
+# the routes from the lane units into the south center column cross the corner of the south row's
+# inner word-1 SRAM, where M4 is the SRAM's, and left one M2 track over at the route stage.
+set m2_adjustment 0.2
+set m3_adjustment 0.1
+if {$outline eq "portrait"} {
+  set m2_adjustment 0.15
+}
+
 # Fill, each gap with the threshold implant of its neighbours. Plain fillers only: the decap cells
 # carry M1 shapes of their own, which the routed wires were not kept clear of.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
