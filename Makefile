@@ -595,7 +595,7 @@ build-grade:
 	$(MAKE) synth floorplan place cts route finish eco gds views
 
 signoff-run:
-	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(if $(filter dsc_fast,$(CONFIG)),-D core_period_ns=$(BENCH_PERIOD_NS)) $(SIGNOFF_ARGS)
 
 grade-checks:
 	$(MAKE) own-checks

@@ -2,9 +2,12 @@
 
 include = ["signoff/dsc_fast.limits.toml", "signoff/dsc.bumps.toml", "signoff/dsc_common.toml"]
 
-# The build folder, which a trial layout may replace
+# The build folder, which a trial layout may replace, and the core period in ns, which make passes
+# from the grade table of the constraints (-D core_period_ns=0.833), so that the period stands in one
+# place. Left empty, the workload's period is unreadable and the power check fails.
 [vars]
 build = "build/dsc_fast"
+core_period_ns = ""
 
 [[mode]]
 name = "func"
@@ -20,7 +23,7 @@ vars = { DSC_GRADE = "dsc_fast" }
 # from the bench's workload run at the grade's period, which the bench takes ahead of the one that
 # the sign-off command adds
 [power]
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload +period_ns=$core_period_ns"
 
 # Views for chip integration, made again by make views from the final layout, one entry a file
 [[rebuilt]]
