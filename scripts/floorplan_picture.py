@@ -201,20 +201,24 @@ def main():
     layer(CORE_FRAME, fill=False).insert(db.DBox(*core).to_itype(DBU))
     layer(INK, fill=False, width=2).insert(db.DBox(left, bottom, right, top).to_itype(DBU))
 
-    # Legend below the die, in columns
-    column_width = (right - left) / LEGEND_COLUMNS
+    # Legend below the die, in columns: two under a die narrower than 200 um, whose labels would
+    # run into each other in three
+    columns = LEGEND_COLUMNS if right - left >= 200 else 2
+    column_width = (right - left) / columns
     swatch = LEGEND_SIZE * 0.7 * 1.4
     legend = [(label, colour) for label, units, colour in GROUPS] + eco_groups
     for number, (label, colour) in enumerate(legend):
-        x = left + (number % LEGEND_COLUMNS) * column_width
-        y = bottom - MARGIN - (number // LEGEND_COLUMNS + 1) * LEGEND_ROW
+        x = left + (number % columns) * column_width
+        y = bottom - MARGIN - (number // columns + 1) * LEGEND_ROW
         layer(colour).insert(db.DBox(x, y, x + swatch, y + swatch).to_itype(DBU))
         text(labels, label.upper(), x + swatch + 1.5, y + (swatch - LEGEND_SIZE * 0.7) / 2, LEGEND_SIZE)
-    legend_rows = -(-len(legend) // LEGEND_COLUMNS)
+    legend_rows = -(-len(legend) // columns)
 
-    # Source and die size at the right end of the last legend row
+    # Source and die size at the right end of the last legend row, or on a row of their own
     caption = f"{os.path.basename(args.design)}, die {right - left:.2f} x {top - bottom:.2f} um".upper()
     caption_width = font.text(caption, DBU, LEGEND_SIZE).bbox().width() * DBU
+    if len(legend) % columns and left + (len(legend) % columns) * column_width + 1.5 > right - caption_width:
+        legend_rows += 1
     text(labels, caption, right - caption_width, bottom - MARGIN - legend_rows * LEGEND_ROW + (swatch - LEGEND_SIZE * 0.7) / 2, LEGEND_SIZE)
 
     # Layer colours; the view draws later layers over earlier ones
