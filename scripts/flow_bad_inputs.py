@@ -47,18 +47,18 @@ CASES = {
         r"Setup check: .*src_ready",
     ),
     "macro-overlap": (
-        insert_before("flow/floorplan.tcl", "source flow/macro_check.tcl\n",
+        insert_before("flow/floorplan_landscape.tcl", "source flow/macro_check.tcl\n",
                       MOVE.format(group="$west_srams", x="{*}[[lindex $west_srams 1] getLocation]", y="")),
         r"Macro check: .* overlaps ",
     ),
     "macro-off-track": (
-        insert_before("flow/floorplan.tcl", "source flow/macro_check.tcl\n",
+        insert_before("flow/floorplan_landscape.tcl", "source flow/macro_check.tcl\n",
                       MOVE.format(group="$east_srams", x="[lindex [[lindex $east_srams 0] getLocation] 0]",
                                   y="[expr {[lindex [[lindex $east_srams 0] getLocation] 1] + 10}]")),
         r"Macro check: .* signal pin shapes off the tracks",
     ),
     "macro-outside-core": (
-        insert_before("flow/floorplan.tcl", "source flow/macro_check.tcl\n",
+        insert_before("flow/floorplan_landscape.tcl", "source flow/macro_check.tcl\n",
                       MOVE.format(group="[list $table]",
                                   x="[expr {[[$block getDieArea] xMax] - [[$table getMaster] getWidth] / 2}]",
                                   y="[lindex [$table getLocation] 1]")),
