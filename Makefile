@@ -65,8 +65,13 @@ $(BUILD_DIR)/synth.v: $(SHARED_NETLIST_DIR)/synth.v
 	cp $(SHARED_NETLIST_DIR)/synth.log $(BUILD_DIR)/synth.log
 	cp $< $@
 
+# A make that builds the 1.0 GHz grade beside this one passes SHARED_NETLIST_BUILD=0, so that two
+# makes never check that netlist at once
+SHARED_NETLIST_BUILD ?= 1
+ifeq ($(SHARED_NETLIST_BUILD),1)
 $(SHARED_NETLIST_DIR)/synth.v: FORCE
 	$(MAKE) --no-print-directory GRADE=dsc OUTLINE=landscape BUILD_DIR=$(SHARED_NETLIST_DIR) synth
+endif
 else
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum
 	$(SYNTHESIZE) $(BUILD_DIR) $(RTL_FILES) 2>&1 | tee $(BUILD_DIR)/synth.log
@@ -589,7 +594,7 @@ control-slack:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 CONFIGS := dsc dsc_fast dsc_tall
-config_args = $(if $(filter dsc_tall,$(1)),GRADE=dsc OUTLINE=portrait SHARED_NETLIST_DIR=build/dsc -o build/dsc/synth.v,GRADE=$(1))
+config_args = $(if $(filter dsc_tall,$(1)),GRADE=dsc OUTLINE=portrait SHARED_NETLIST_DIR=build/dsc SHARED_NETLIST_BUILD=0,GRADE=$(1))
 .PHONY: signoff signoff-grade signoff-run grade-checks build-grade $(CONFIGS:%=build-%) $(CONFIGS:%=signoff-run-%) $(CONFIGS:%=grade-checks-%)
 build-grade:
 	$(MAKE) synth floorplan place cts route finish eco gds views
