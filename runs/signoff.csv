@@ -55,3 +55,22 @@ dsc_halt,setup_slack_ns,0.049413
 dsc_halt,synth_cells,44483
 dsc_halt,timed_endpoints,31223
 dsc_halt,wire_length_um,652493
+dsc_tall,bench_idle_end_ns,6054
+dsc_tall,bench_idle_start_ns,2054
+dsc_tall,bench_latency_cycles,10
+dsc_tall,bench_pixels_per_cycle,32
+dsc_tall,cell_area_um2,7617.03
+dsc_tall,cell_leakage_mw,0.421203
+dsc_tall,core_area_um2,39959
+dsc_tall,die_area_um2,41738
+dsc_tall,excepted_endpoints,362
+dsc_tall,exceptions,15
+dsc_tall,hold_slack_ns,0.00619
+dsc_tall,latency_spread_cycles,0
+dsc_tall,max_delays_ns,16
+dsc_tall,period_ns,1
+dsc_tall,power_mw,72.0484
+dsc_tall,setup_slack_ns,0.022998
+dsc_tall,synth_cells,44882
+dsc_tall,timed_endpoints,31239
+dsc_tall,wire_length_um,663558

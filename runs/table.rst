@@ -562,3 +562,83 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,614 / 8,049
      - ``release-2.0.rst``
+   * - trial-tall
+     - 75c41d6
+     - ECO stage, portrait outline as planned, ``clk`` at the north middle
+     - +23.0
+     - 0
+     - +6.5
+     - 0
+     - -
+     - 7,864
+     - ``tall-outline-trial.rst``
+   * - trial-tall-clk-west
+     - 75c41d6
+     - clock tree, ``clk`` and ``rst_n`` on the west edge at the middle band
+     - +18.9
+     - 0
+     - +0.3
+     - -
+     - -
+     - 7,891
+     - ``tall-outline-trial.rst``
+   * - trial-tall-clk-east
+     - 75c41d6
+     - route stage, stopped on global-route overflow, ``clk`` and ``rst_n`` on the east edge at the middle band
+     - +19.6
+     - 0
+     - +0.5
+     - 2 edges
+     - -
+     - 7,872
+     - ``tall-outline-trial.rst``
+   * - trial-tall-spares
+     - be16ac3
+     - route stage, stopped on global-route overflow, two spare clusters in the register strip
+     - +17.9
+     - 0
+     - +1.3
+     - 1 edge
+     - -
+     - 7,863
+     - ``tall-outline-trial.rst``
+   * - signoff-tall-working
+     - 38b3324
+     - sign-off of the portrait layout in the working build, 15% of M2 kept at the route stage: FAIL on ``record`` alone, no recorded run yet
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,617
+     - ``tall-outline-trial.rst``
+   * - signoff-run11-dsc
+     - e5b0a23
+     - sign-off of release 2.1 at 1.0 GHz from a clean clone, PASS, record written; DEF of run 10
+     - +22.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,614
+     - ``signoff-run11.rst``
+   * - signoff-run11-dsc_fast
+     - e5b0a23
+     - sign-off of release 2.1 at 1.2 GHz from a clean clone, OPEN (placed cells), record written; DEF of run 10
+     - +14.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,049
+     - ``signoff-run11.rst``
+   * - signoff-run11-dsc_tall
+     - e5b0a23
+     - sign-off of release 2.1 in the portrait outline from a clean clone, PASS, record written
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,617
+     - ``signoff-run11.rst``
