@@ -328,9 +328,8 @@ reason given.
 - The last take-back of the threshold recovery guards the datapath's band
   only. The control paths keep their own bands by the repairs ahead of it,
   and met their bars in run 10 (command input 125.1 ps against 94.9 ps).
-- The 1.2 GHz grade's period stands in the grade table of the constraints and
-  again in its sign-off configuration, as the workload's ``+period_ns=0.833``;
-  the Makefile reads the table, the configuration does not.
+- The 1.2 GHz grade's period stood in the grade table of the constraints and
+  again in its sign-off configuration; mended in release 2.1 (J3).
 - The tree stage's setup repair pads hold misses of its own accord, outside
   the flow's control. At 1.2 GHz the number of buffers that it adds moved from
   297 to 1,644 between trials that differed little, which makes that grade's
@@ -338,3 +337,78 @@ reason given.
 - A commit message of release 2.0 that dropped the ECO stage's batch passes
   gave their leakage wrongly: the layouts measured 389.5 uW with the batches
   and 390.8 uW without.
+
+Release 2.1 change
+------------------
+
+Release 2.1 adds the portrait derivative ``dsc_tall`` of the 1.0 GHz grade
+(*Portrait outline trial* in ``runs/tall-outline-trial.rst``). Cases H1 to H5
+were set with the plan. J1 to J3 came from the work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The middle band cannot take the crossbar, lane units, window anchor and run base: about 4,750 um2, 53 to 65% of a 50 um band before repair.
+     - high
+     - The run base goes into the north center column beside the region loader, the window anchor into the south one; the band holds window, crossbar and lanes.
+     - The trial's density by region (middle band 42.6%, north center column 44.6%, south 20.8%); its congestion map at global route, no overflow; ``check-floorplan`` (each center column under 50%)
+   * - H2
+     - Splitting the window into halves beside each row's read pins would make every read net cross the band, since each window row takes either bank row.
+     - high
+     - The window stays in one piece at the band's mid-height under the center columns, with the crossbar around it.
+     - The trial's window edge (n+7), +99.7 ps after the tree against +186.1 ps in the base; the derivative's full-load power in its own checks, 18.980 mW against 19.261 mW in the base
+   * - H3
+     - An RTL change would give ``dsc`` a new netlist and move both released layouts.
+     - high
+     - The RTL does not change in this release. The portrait layout takes the 1.0 GHz grade's synthesized netlist.
+     - Both grades rebuilt from a clean clone in the release run, with run 10's DEF hashes
+   * - H4
+     - The floorplan check holds every layout to the base's rules (aspect 1.3 to 1.8, one SRAM row, ``clk`` at the north middle).
+     - low
+     - The check takes the aspect range, the SRAM arrangement and the clock pin side from the outline's entry in ``flow/outlines.toml``.
+     - ``check-floorplan`` on the derivative in CI; ``check-floorplan-bad`` reads the base's placed layout against the portrait rules and must fail (12 misses)
+   * - H5
+     - A 162 by 247 um core breaks the locked die area at either whole number of rows.
+     - low
+     - Core 161.568 by 247.32 um (2,992 sites, 916 rows), die 165.864 by 251.64 um, 41,738 um2.
+     - ``goals`` (die area) of the derivative's sign-off; the floorplan check's outline rule
+   * - J1
+     - One spare cluster in the register strip left cells at its corners 41.5 and 42.5 um from a cluster, over the 40 um bound.
+     - low
+     - Two clusters in the strip, one fewer in the south band.
+     - ``check-spares`` on the derivative (31.8 um at placement)
+   * - J2
+     - With 20% of M2 kept for pin access, the route stage's repair left one M2 track over at the corner of the south row's inner word-1 SRAM, on routes from the lane units into the window anchor.
+     - medium
+     - The portrait outline keeps 15% of M2; the landscape grades keep 20%.
+     - The derivative's route stage, no overflow, markers or antennas; the 1.0 GHz grade's ECO DEF rebuilt byte for byte
+   * - J3
+     - The 1.2 GHz period stood in the grade table and again in that grade's sign-off configuration.
+     - low
+     - The configuration's workload takes the period from a variable that make passes from the grade table. Left empty, the workload cannot run.
+     - A power check of the 1.2 GHz grade run without the variable, which failed (the bench's clock did not converge)
+
+Known weaknesses of release 2.1, not mended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The portrait layout's routing is tightest at the inner corners of the center
+  columns: 3.6% of the die is above the routable capacity at the route stage,
+  against 2.0% in the base. It routes clean, with one track of M2 kept back
+  fewer than the base.
+- The lane units gather east of the window, in the register strip and under
+  the table, instead of standing east and west of it, since no fence holds
+  them. The middle band stays under half full, and no lane path limits.
+- The port registers of ``clk`` spread 19.3 ps from the mean arrival in
+  sign-off at SS, against 7.8 ps in the base. The latest is a write-address
+  register of the tile writer in the north band, beside the north row's
+  address pins. The target is 30 ps.
+- The 1.2 GHz grade's sign-off configuration runs its power check only through
+  make, which passes the period. A sign-off run by hand must pass the grade
+  table's period with ``-D core_period_ns``.

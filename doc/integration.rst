@@ -13,9 +13,122 @@ die-shift compensator*), and the budgets behind them in the specification
 (*Die-shift compensator specification*).
 
 The figures in the sections after the release notes come from the layout of
-release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.0
-and Release 1.3 do not give a later figure. The outline, pins, supply straps and
+release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.1,
+Release 2.0 and Release 1.3 do not give a later figure. They describe the
+landscape outline of ``dsc`` and ``dsc_fast``; the section Release 2.1 gives
+what differs in the portrait outline of ``dsc_tall``. The outline, pins, supply straps and
 floorplan are the same in every release since 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``dsc_tall``, the 1.0 GHz grade in a portrait outline for head
+slots 168 um wide and 252 um tall. Its function, registers, ports, latency,
+throughput and port budgets are those of ``dsc``, from the same synthesized
+netlist, and its timing at the ports is judged against the same limits. Only
+the layout and its views differ. The macro name stays ``dsc``, so a chip takes
+one outline, and loads the views of one configuration only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dsc_tall``
+   * - Outline
+     - 165.864 x 251.64 um (0.66:1), 41,738 um2
+   * - Orientations
+     - R0 and MY, lower-left corner on a 0.192 um grid; the abstract states ``SYMMETRY Y``
+   * - Abstract
+     - ``views/tall/dsc.lef``
+   * - Timing models, func and shift, SS and FF
+     - ``views/tall/dsc_SS.lib`` and the rest of ``views/tall/``
+   * - Integration constraints
+     - ``views/tall/dsc_func_SS.sdc`` and so on
+   * - Spare cell report
+     - ``views/tall/dsc_spares.txt``
+   * - GDS, netlists, parasitics, chain table
+     - ``build/dsc_tall/views/``
+
+The orientation rules of the section Outline and placement hold unchanged.
+The die is 6,911 half M5 pitches wide, an odd number, so an MY copy keeps its
+M5 pins on track, and the west and east pins use M4 and M6 as in the base. MX
+and R180 are not allowed. Inside, the eight tile SRAMs stand in two rows of
+four and the south row is flipped north to south (MX and R180), so the
+portrait abstract's SRAMs use all four orientations that the SRAMs allow. An
+MY copy of the block keeps them in those four.
+
+Pins keep the edges of the port table. In an R0 copy, measured from the
+lower-left corner along the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span along the edge
+   * - west
+     - ``src_data``, ``src_valid``, ``src_ready``
+     - M4, M6
+     - y = 124.62 to 150.16 um
+   * - north
+     - ``clk``, ``rst_n``
+     - M5
+     - x = 82.48 to 83.44 um
+   * - north
+     - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - M5
+     - x = 85.55 to 91.79 um
+   * - east
+     - ``pix_data``, ``pix_valid``, ``pix_overflow``
+     - M4, M6
+     - y = 101.26 to 150.16 um
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - M5
+     - x = 55.88 to 87.85 um
+   * - south
+     - ``apb_*``, ``sts_irq``, ``sts_active``
+     - M5
+     - x = 138.06 to 160.72 um
+   * - south
+     - ``pclk``, ``presetn``
+     - M5
+     - x = 149.48 to 150.44 um
+
+``clk`` and ``rst_n`` enter at the middle of the north edge, as in the base.
+Of the places tried (``runs/tall-outline-trial.rst``), the east edge at the
+middle band's height gave a 14 ps shorter tree but a layout that did not route
+cleanly, and the west edge a longer tree with more repair cells.
+
+The supply pins are the M9 straps of the new outline, at the base's pitch, and
+the bump sites that sign-off feeds them from stand in
+``signoff/dsc_tall.bumps.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run 11)
+     - ``dsc``
+     - ``dsc_tall``
+   * - Setup slack, func, SS
+     - +22.9 ps
+     - +23.0 ps
+   * - Hold slack, func and shift, FF
+     - +6.3 ps
+     - +6.2 ps
+   * - ``clk`` insertion delay at SS
+     - 240.6 ps
+     - 258.4 ps
+   * - Port registers within the mean arrival, SS
+     - 7.8 ps
+     - 19.3 ps
+   * - Placed cells, spares included
+     - 52,577
+     - 52,302
+   * - Static IR drop
+     - 1.61%
+     - 1.44%
 
 Release 2.0
 -----------

@@ -7,6 +7,36 @@ is signed off by the ``signoff`` command from a clean checkout, and each can
 be rebuilt at its own commit. The releases are given newest first, with the
 figures of the sign-off run that judged them.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``dsc_tall``, the 1.0 GHz grade laid out in a portrait
+outline of 165.864 x 251.64 um for head slots 168 um wide and 252 um tall. It
+takes the 1.0 GHz grade's synthesized netlist, so its function, registers,
+ports, latency and throughput are those of ``dsc``. The RTL does not change,
+and the two grades of release 2.0 are rebuilt byte for byte.
+
+The trial (``runs/tall-outline-trial.rst``) placed the netlist on the planned
+floorplan and met every path class, so the plan's arrangement stands: two SRAM
+rows, the south one flipped, around a middle band that holds the window,
+crossbar and lane units, with the run base and region loader in the north
+center column and the window anchor in the south one, and ``clk`` at the north
+middle. The changes are:
+
+- The flow takes the outline beside the grade (``OUTLINE=portrait``), and the
+  floorplan and spare checks take each outline's rules from
+  ``flow/outlines.toml``.
+- The portrait layout has two spare clusters in its register strip, and its
+  route stage keeps 15% of M2 for pin access instead of 20%.
+- The 1.2 GHz period stands in the grade table alone. Make passes it to that
+  grade's sign-off configuration, whose workload had a copy of its own.
+
+Sign-off run 11 from a clean clone of e5b0a23 gave SIGNOFF PASS for
+``dsc_tall`` with 29 checks (setup +23.0 ps, hold +6.2 ps, 52,302 placed
+cells, cell leakage 0.421 mW, IR drop 1.44%), and every own check passed (full
+load 18.980 mW, idle 1.690 mW, 8.9%). It rebuilt both grades of release 2.0
+byte for byte, with run 10's verdicts (``runs/signoff-run11.rst``).
+
 Release 2.0
 -----------
 

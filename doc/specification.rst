@@ -12,7 +12,9 @@ dies then stretches to meet them.
 The block is hardened in ASAP7 as one flat macro with nine SRAMs, in two
 grades from the same RTL: ``dsc`` closed at 1.0 GHz and ``dsc_fast`` at
 1.2 GHz (833 ps), both at the SS corner. The grades share the abstract, the
-pipeline and every budget outside the core period. Its links are plain valid/ready streams and an APB
+pipeline and every budget outside the core period. The derivative ``dsc_tall``
+lays out the 1.0 GHz grade's netlist in a portrait outline of about 2:3 for
+portrait head slots (section Portrait outline). Its links are plain valid/ready streams and an APB
 slave. The ports, command format, arithmetic and registers are given in the
 interface document (*Interface of the die-shift compensator*). This document
 gives the structure, the clocking, the floorplan and the budgets behind them.
@@ -42,7 +44,7 @@ Targets
    * - Size
      - about 50,000 placed cells and nine SRAMs
    * - Outline
-     - about 3:2, starting utilization 46%
+     - about 3:2 (``dsc``, ``dsc_fast``) or about 2:3 (``dsc_tall``), starting utilization 46%
    * - Routing
      - signals on M1 to M7, supply on M8 and M9
    * - Static IR drop
@@ -493,6 +495,104 @@ tile SRAM and the 2 mW of the table to each SRAM's own Liberty power. The
 SRAMs are therefore counted twice over: sign-off run 4 gave 59.8 mW of SRAM
 power, where this specification counts 34 mW, so its total power (71.8 mW)
 and the drop on it are pessimistic estimates.
+
+Portrait outline
+----------------
+
+The derivative ``dsc_tall`` is the 1.0 GHz grade laid out for head slots 168 um
+wide and 252 um tall. It has the same RTL, synthesized netlist, ports,
+registers, latency and throughput as ``dsc``, its own layout and views, and
+keeps the macro name ``dsc``, since a chip takes one outline. The flow builds
+it with ``make GRADE=dsc OUTLINE=portrait``, in ``build/dsc_tall``, and
+sign-off judges it with ``signoff/dsc_tall.toml`` against the limits of the
+1.0 GHz grade. Its outline, about 2:3, keeps the base's core area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Landscape (``dsc``, ``dsc_fast``)
+     - Portrait (``dsc_tall``)
+   * - Core
+     - 246.672 x 162.000 um, 39,961 um2
+     - 161.568 x 247.32 um (2,992 sites, 916 rows), 39,959 um2
+   * - Die
+     - 250.968 x 166.32 um, 41,741 um2
+     - 165.864 x 251.64 um, 41,738 um2
+   * - Aspect, width over height
+     - 1.52
+     - 0.65
+   * - SRAM rows
+     - one, across the middle
+     - two, around a middle band
+
+A rounder core of 162 by 247 um would give 914.8 rows, and either whole number
+of rows at that width would take the die over 41,750 um2. The die width,
+6,911 half M5 pitches, is odd, so that an MY copy keeps its M5 pins on track as
+in the base.
+
+A tile SRAM cannot turn by 90 degrees, so the portrait outline stacks two rows
+of four. The north row holds the even-row banks and the south row the odd-row
+banks, so every window read still takes half of its data from each row. In
+each row the word-0 pair stands west of a center column, mirrored so that its
+pins face east, and the word-1 pair east of it in R0, buffer 0 inner and
+buffer 1 outer. The two center columns, 50.968 um wide, line up. An SRAM's read
+data pins lie in the lowest 37 um of its pin edge in R0, so the south row is
+flipped north to south (MX, and R180 for its mirrored pair) to face its read
+pins to the middle band too. Its write data and address pins then face the
+south band. The table SRAM stands at the east end of the north row, level with
+the row's top, and leaves a register strip beside the south row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height or place
+     - Units
+   * - North band
+     - 14.28 um
+     - command input
+   * - North row and center column
+     - y 151.2 to 235.2 um
+     - region loader and run base, whose inputs both come from the north
+   * - Middle band
+     - 51.0 um
+     - window at mid-height under the center columns, crossbar around it, lane units east and west of it, source register at the west edge, output register at the east edge
+   * - South row and center column
+     - y 16.2 to 100.2 um
+     - window anchor
+   * - Register strip
+     - east of the south row
+     - registers, part of the lane units
+   * - South band
+     - 14.04 um
+     - APB bridge, status and scan control
+
+The window stays in one piece, because each window row takes the even or the
+odd bank row as the window's first row is even or odd, so every read bit feeds
+both window rows. The middle band cannot take the window anchor and run base
+as well (about 4,750 um2 at 53 to 65% before repair), so they go into the
+center columns. The placer's fences hold the window and crossbar in the middle
+band over the center columns' width and 16 um on either side, the region
+loader and run base in the north center column, the window anchor in the south
+one and the APB bridge beside its pins. East-west wires over an SRAM use M6
+only, and north-south wires M5 and M7.
+
+Pins keep the edges of the port table, placed by the pin placer from the
+units that they serve: ``src_`` on the west edge and ``pix_`` on the east edge
+over the middle band, ``cmd_`` on the north edge over the center column,
+``apb_``, ``sts_``, ``pclk`` and ``presetn`` on the south edge below the
+register strip, and ``scan_`` on the south edge below the center column.
+``clk`` and ``rst_n`` enter at the middle of the north edge, which gave the
+fewest repair cells and a clean route among the three places tried
+(``runs/tall-outline-trial.rst``). The abstract carries ``SYMMETRY Y``, with
+the orientation rules of the base. The 37 spare clusters stand five across
+each of the north and south bands, twelve in two rows across the middle band,
+six in each center column, one under the table and two in the register strip.
+The power grid and the bump sites follow the base's pitches on the new
+outline. The route stage keeps 15% of M2 for pin access instead of the base's
+20%, since the lane units' routes into the south center column pass the
+corner of its inner word-1 SRAM, where the SRAM holds M4.
 
 Size
 ----

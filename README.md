@@ -11,60 +11,59 @@ a 256x64 descriptor table, configured over APB.
 From release 2.0 the block comes in two grades, built from one RTL and one
 flow: `dsc` at 1.0 GHz and `dsc_fast` at 1.2 GHz (period 833 ps). Both grades
 keep release 1.1's abstract `views/dsc.lef` byte for byte, so a chip can take
-either grade in any head slot.
+either grade in any head slot. Release 2.1 adds `dsc_tall`, the 1.0 GHz
+grade's netlist laid out in a portrait outline of 165.864 x 251.64 um for head
+slots 168 um wide and 252 um tall, with its own abstract
+`views/tall/dsc.lef` ([picture](runs/layout-tall.png)).
 
 ![Floorplan of the 1.0 GHz grade](runs/layout.png)
 
 ## Targets and results
 
-Figures come from sign-off run 10 (`runs/signoff-run10.rst`), which judged
-both grades of release 2.0 from a clean clone of commit 88f2075, and from the
-own checks run on the same layouts. The release run on commit 791265a
-(`runs/release-2.0.rst`) rebuilt both layouts byte for byte, so its figures
-are the same.
+Figures come from sign-off run 11 (`runs/signoff-run11.rst`), which judged
+all three configurations of release 2.1 from a clean clone of commit e5b0a23,
+and from the own checks run on the same layouts. The 1.0 and 1.2 GHz grades'
+layouts are those of sign-off run 10, byte for byte.
 
-| Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | run 10: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks | run 10: SIGNOFF OPEN, 28 checks; release run: SIGNOFF FAIL on placed cells alone (open) |
-| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps |
-| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps |
-| Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact |
-| Throughput | 32 pixels per cycle | 32 | 32 |
-| Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 |
-| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival | met | met |
-| Placed cells | at most 53,500 at 1.0 GHz, at most 56,000 at 1.2 GHz | 52,577 | 56,264 (open) |
-| Die | release 1.1's abstract, 41,741 um2 | `views/dsc.lef`, byte for byte | the same file |
-| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, at most 24.9 mW at 1.2 GHz | 19.261 mW | 24.645 mW |
-| Idle power | at most 1.99 mW and 15% of full load at 1.0 GHz, at most 15% of full load at 1.2 GHz | 1.659 mW, 8.6% | 2.528 mW, 10.3% |
-| Standard-cell leakage | at most 0.603 mW at 1.0 GHz, reported at 1.2 GHz | 0.438 mW | 0.658 mW |
-| SLVT share | at most 35% of cells | 3.6% | 7.0% |
-| Static IR drop | within 3% on each rail | 1.61% (estimate) | 1.62% (estimate) |
-| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench |
+| Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz | `dsc_tall`, 1.0 GHz portrait |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks (placed cells) | SIGNOFF PASS, 29 checks |
+| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps | +23.0 ps |
+| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps | +6.2 ps |
+| Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact | +486.1 ps, 16 chains shifted bit-exact |
+| Throughput | 32 pixels per cycle | 32 | 32 | 32 |
+| Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 | 10, spread 0 |
+| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival; port registers within 30 ps of it | met, 7.8 ps | met, 14.0 ps | met, 19.3 ps |
+| Control paths at SS | release 1.3's bars (120 ps, or release 1.2's figure where lower) at 1.0 GHz | met, command input 125.1 ps against 94.9 ps | reported | met, command input 126.3 ps against 94.9 ps |
+| Placed cells | at most 53,500 at 1.0 GHz, 56,000 at 1.2 GHz, 54,150 portrait | 52,577 | 56,264 (open) | 52,302 |
+| Die | release 1.1's abstract, 41,741 um2; portrait at most 168 x 252 um and 41,750 um2 | `views/dsc.lef`, byte for byte | the same file | `views/tall/dsc.lef`, 165.864 x 251.64 um, 41,738 um2 |
+| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, 24.9 mW at 1.2 GHz, 19.84 mW portrait | 19.261 mW | 24.645 mW | 18.980 mW |
+| Idle power | at most 15% of full load, and 1.99 mW at 1.0 GHz, 2.0 mW portrait | 1.659 mW, 8.6% | 2.528 mW, 10.3% | 1.690 mW, 8.9% |
+| Standard-cell leakage | at most 0.603 mW at 1.0 GHz and portrait, reported at 1.2 GHz | 0.438 mW | 0.658 mW | 0.421 mW |
+| SLVT share | at most 35% of cells | 3.6% | 7.0% | 3.5% |
+| Static IR drop | within 3% on each rail | 1.61% (estimate) | 1.62% (estimate) | 1.44% (estimate) |
+| Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench | the same RTL and bench |
 
 The sign-off command counts the SRAM power twice over, so the IR drop is a
 pessimistic estimate, and it does not measure every target. The project's own
 checks (`make own-checks`) judge the rest, such as the scan shift, the
-four-state reset check, SLVT share and the standard-cell power targets, and an
-own check that stays open would be listed in `tb/pending`, keyed by grade and
-check (such as `dsc-power-targets`), with its figure and cause; none is open.
+four-state reset check, SLVT share, the control paths and the standard-cell
+power targets. An own check that stays open would be listed in `tb/pending`,
+keyed by configuration and check (such as `dsc_tall-power-targets`), with its
+figure and cause; none is open.
 
 ## Status
 
-Release 2.0 adds the 1.2 GHz grade. Sign-off run 10, from a clean clone of
-commit 88f2075, gave SIGNOFF PASS for the 1.0 GHz grade with every own check
-passed, the full-load power target of 19.4 mW among them, since the clock
-tree stage now repairs hold with delay cells before setup (19.261 mW, 52,577
-cells). The 1.2 GHz grade passes every check but one goal: its placed cells,
-56,264 against at most 56,000, stand open in `tb/pending` after the attempts
-listed there. A release run from a clean clone of commit 791265a
-(`runs/release-2.0.rst`) gave SIGNOFF PASS for the 1.0 GHz grade with 30
-checks, `record` among them, and SIGNOFF FAIL for the 1.2 GHz grade on that
-goal alone, since the release bars admit nothing open; both layouts were
-rebuilt byte for byte. The trial that
-set the grade's changes and the later attempts are in
-`runs/fast-grade-trial.rst`, the 1.2 GHz grade's floorplan in
-`runs/layout-fast.png`, the design review's cases in `doc/design_review.rst`,
-and the release history in `doc/releases.rst`.
+Release 2.1 adds the portrait derivative `dsc_tall`, the 1.0 GHz grade's
+netlist in a 165.864 x 251.64 um outline. Sign-off run 11, from a clean clone
+of commit e5b0a23, gave SIGNOFF PASS for `dsc_tall` with every own check
+passed, and rebuilt both grades of release 2.0 byte for byte with run 10's
+verdicts: SIGNOFF PASS for `dsc`, and SIGNOFF OPEN for `dsc_fast`, whose placed
+cells (56,264 against at most 56,000) stand open in `tb/pending` after the
+attempts listed there. The trial that set the portrait floorplan is
+in `runs/tall-outline-trial.rst`, the floorplans in `runs/layout.png`,
+`runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases
+in `doc/design_review.rst`, and the release history in `doc/releases.rst`.
 
 ## How to use it
 
@@ -76,16 +75,23 @@ SymbiYosys with Yosys (for `make mutant-proof`), Python 3 and the sign-off
 command `signoff`, which judges the design and is not part of this repository.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-### Building a grade
+### Building a configuration
 
-Each make target builds one grade, chosen with the `GRADE` variable (`dsc`,
-the default, or `dsc_fast`). A grade has its own build folder (`build/dsc`,
-`build/dsc_fast`) and sign-off configuration (`signoff/dsc.toml`,
-`signoff/dsc_fast.toml`). Its core period is set in
-`constraints/dsc_grade.sdc` alone. For example, the fast grade is synthesized
-with
+Each make target builds one configuration, chosen with the `GRADE` variable
+(`dsc`, the default, or `dsc_fast`) and the `OUTLINE` variable (`landscape`,
+the default, or `portrait`, which builds `dsc_tall` from the 1.0 GHz grade's
+netlist). A configuration has its own build folder (`build/dsc`,
+`build/dsc_fast`, `build/dsc_tall`) and sign-off configuration
+(`signoff/dsc.toml`, `signoff/dsc_fast.toml`, `signoff/dsc_tall.toml`). The
+core period is set in `constraints/dsc_grade.sdc` alone, and each outline's
+size and rules in `flow/outlines.toml`. For example, the fast grade is
+synthesized with
 
     make GRADE=dsc_fast synth
+
+and the portrait layout placed with
+
+    make GRADE=dsc OUTLINE=portrait place
 
 | Target | What it does |
 |---|---|
@@ -98,8 +104,9 @@ with
 | `make own-checks` | scan shift through every chain, four-state reset check, utilization, SLVT share, idle power, power targets, clock at the port registers, setup of the control paths |
 | `make model-compare`, `make model-compare-bad` | each timing model's port arcs against flat timing of the layout at its corner, then the same on a damaged model |
 | `make trial-paths` | the worst setup path to every end of a stage (`TRIAL_STAGE`, default `cts`) grouped by pipeline edge, unit and port group |
-| `make pictures layout-picture` | placement, density and congestion maps, and the grade's floorplan picture (`runs/layout.png`, `runs/layout-fast.png`) |
-| `make signoff` | both grades to GDS with their views, the sign-off command and the own checks. `SIGNOFF_ARGS=--release` applies the release bars, and `--record` writes `runs/signoff.csv` |
+| `make regions`, `make groute` | density by region of the placed design, and the global route with M5 to M7 use over each SRAM |
+| `make pictures layout-picture` | placement, density and congestion maps, and the configuration's floorplan picture (`runs/layout.png`, `runs/layout-fast.png`, `runs/layout-tall.png`) |
+| `make signoff` | all three configurations to GDS with their views, the sign-off command and the own checks. `SIGNOFF_ARGS=--release` applies the release bars, and `--record` writes `runs/signoff.csv` |
 
 A stage reruns only when the content of its inputs changes. `build/` is not
 committed.
@@ -113,14 +120,15 @@ CI runs the test command through `.ci/run`:
 It checks the generated test cases against the model and runs the bench,
 coverage and mutants under the sign-off command
 (`signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants`).
-Then, for each grade, it synthesizes and places the design from an empty
-build folder, with checks for unconstrained endpoints, unmatched constraints,
+Then, for each configuration, it synthesizes (the portrait layout takes the
+1.0 GHz grade's netlist) and places the design from an empty build folder, with checks for unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, proves the synthesized and placed
 netlists equal to the RTL, runs `signoff run --early` on the placed DEF and
 holds the placed design to the floorplan, scan and spare cell targets. The
 equivalence, floorplan and spare cell checks are also run on damaged inputs,
 which they must fail, and so is the flow, once, at the 1.0 GHz grade. The
-run ends with a line `N passed, 0 failed`, in about 14 minutes.
+portrait floorplan check must also fail the 1.0 GHz grade's placed layout. The
+run ends with a line `N passed, 0 failed`, in about 16 minutes.
 
 ### Folders
 
@@ -136,7 +144,8 @@ run ends with a line `N passed, 0 failed`, in about 14 minutes.
 | `tools/` | tool invocations, the synthesis and equivalence scripts, the layout tool's hook file, tool notes |
 | `views/` | abstract, timing models, integration constraints and spare cell report of the 1.0 GHz grade, written by `make views` |
 | `views/fast/` | the same files, with the same names, for the 1.2 GHz grade |
-| `signoff/` | sign-off configuration of each grade and their shared part, the specification's limits, bump sites |
+| `views/tall/` | the abstract and the same files for the portrait derivative |
+| `signoff/` | the sign-off configurations and their shared part, the specification's limits, bump sites of each outline |
 | `runs/` | run table, run records, layout picture and report excerpts |
 | `doc/` | the documents below |
 
