@@ -589,8 +589,9 @@ control-slack:
 # The design from RTL to GDS with its views, then the sign-off command and the own checks, for one
 # configuration with signoff-grade and for all three with signoff. The configurations are built side
 # by side, the portrait layout from the 1.0 GHz grade's netlist once that is made, and signed off one
-# after the other, each one's own checks running beside the next one's sign-off. The sign-off
-# command stops the target on a failure that the pending list does not hold, and so do the own checks.
+# after the other, each one's own checks running beside the next one's sign-off. A sign-off failure
+# that the pending list does not hold, or a failed own check, fails the target once every
+# configuration has been judged, since the release bars fail the 1.2 GHz grade on its open item.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 CONFIGS := dsc dsc_fast dsc_tall
@@ -624,7 +625,10 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=dsc BUILD_DIR=build/dsc synth > build/dsc-synth.log 2>&1 \
 	  || { tail -20 build/dsc-synth.log; echo "signoff: the 1.0 GHz synthesis failed, see build/dsc-synth.log"; exit 1; }
 	$(MAKE) -j 3 build-dsc build-dsc_fast build-dsc_tall
-	$(MAKE) signoff-run-dsc
-	$(MAKE) -j 2 -O grade-checks-dsc signoff-run-dsc_fast
-	$(MAKE) -j 2 -O grade-checks-dsc_fast signoff-run-dsc_tall
-	$(MAKE) grade-checks-dsc_tall
+	@status=0; \
+	$(MAKE) signoff-run-dsc || status=1; \
+	$(MAKE) -j 2 -O grade-checks-dsc signoff-run-dsc_tall || status=1; \
+	$(MAKE) -j 2 -O grade-checks-dsc_tall signoff-run-dsc_fast || status=1; \
+	$(MAKE) grade-checks-dsc_fast || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or own check failed, see above"; fi; \
+	exit $$status
