@@ -53,9 +53,9 @@ The orientation rules of the section Outline and placement hold unchanged.
 The die is 6,911 half M5 pitches wide, an odd number, so an MY copy keeps its
 M5 pins on track, and the west and east pins use M4 and M6 as in the base. MX
 and R180 are not allowed. Inside, the eight tile SRAMs stand in two rows of
-four and the south row is flipped north to south (MX and R180), so the
-portrait abstract's SRAMs use all four orientations that the SRAMs allow. An
-MY copy of the block keeps them in those four.
+four and the south row is flipped north to south, so the SRAMs stand in R0,
+MY, MX and R180, and an MY copy of the block keeps them in those four. None is
+turned by 90 degrees.
 
 Pins keep the edges of the port table. In an R0 copy, measured from the
 lower-left corner along the edge:

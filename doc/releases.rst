@@ -35,7 +35,11 @@ Sign-off run 11 from a clean clone of e5b0a23 gave SIGNOFF PASS for
 ``dsc_tall`` with 29 checks (setup +23.0 ps, hold +6.2 ps, 52,302 placed
 cells, cell leakage 0.421 mW, IR drop 1.44%), and every own check passed (full
 load 18.980 mW, idle 1.690 mW, 8.9%). It rebuilt both grades of release 2.0
-byte for byte, with run 10's verdicts (``runs/signoff-run11.rst``).
+byte for byte, with run 10's verdicts (``runs/signoff-run11.rst``). A
+release run from a clean clone of 44ea869 passed ``dsc`` and ``dsc_tall``
+under the release bars with 30 checks each and failed ``dsc_fast`` on its open
+placed cells alone, rebuilding all three layouts byte for byte
+(``runs/release-2.1.rst``).
 
 Release 2.0
 -----------

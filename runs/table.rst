@@ -642,3 +642,13 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,617
      - ``signoff-run11.rst``
+   * - release-2.1-all
+     - 44ea869
+     - sign-off of the three configurations with release bars: 1.0 GHz PASS, portrait PASS, 1.2 GHz FAIL (placed cells)
+     - +22.9 / +23.0 / +14.2
+     - 0
+     - +6.3 / +6.2 / +6.0
+     - 0
+     - 0
+     - 7,614 / 7,617 / 8,049
+     - ``release-2.1.rst``

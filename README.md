@@ -23,11 +23,13 @@ slots 168 um wide and 252 um tall, with its own abstract
 Figures come from sign-off run 11 (`runs/signoff-run11.rst`), which judged
 all three configurations of release 2.1 from a clean clone of commit e5b0a23,
 and from the own checks run on the same layouts. The 1.0 and 1.2 GHz grades'
-layouts are those of sign-off run 10, byte for byte.
+layouts are those of sign-off run 10, byte for byte. The release run on commit
+44ea869 (`runs/release-2.1.rst`) rebuilt all three layouts byte for byte, so
+its figures are the same.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz | `dsc_tall`, 1.0 GHz portrait |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks (placed cells) | SIGNOFF PASS, 29 checks |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | run 11: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks | run 11: SIGNOFF OPEN, 28 checks; release run: SIGNOFF FAIL on placed cells alone (open) | run 11: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks |
 | Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps | +23.0 ps |
 | Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps | +6.2 ps |
 | Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact | +486.1 ps, 16 chains shifted bit-exact |
@@ -60,7 +62,11 @@ of commit e5b0a23, gave SIGNOFF PASS for `dsc_tall` with every own check
 passed, and rebuilt both grades of release 2.0 byte for byte with run 10's
 verdicts: SIGNOFF PASS for `dsc`, and SIGNOFF OPEN for `dsc_fast`, whose placed
 cells (56,264 against at most 56,000) stand open in `tb/pending` after the
-attempts listed there. The trial that set the portrait floorplan is
+attempts listed there. A release run from a clean clone of commit 44ea869
+(`runs/release-2.1.rst`) gave SIGNOFF PASS for `dsc` and `dsc_tall` with 30
+checks each, `record` among them, and SIGNOFF FAIL for `dsc_fast` on that goal
+alone, since the release bars admit nothing open; all three layouts were
+rebuilt byte for byte. The trial that set the portrait floorplan is
 in `runs/tall-outline-trial.rst`, the floorplans in `runs/layout.png`,
 `runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases
 in `doc/design_review.rst`, and the release history in `doc/releases.rst`.
