@@ -1,11 +1,5 @@
-# Fences of the portrait outline, sourced by flow/place.tcl
-#
-# The middle band holds the window in one piece at its mid-height, under the center columns, with the
-# crossbar around it: each window row takes the even or the odd bank row as the window's first row is
-# even or odd, so every read bit feeds both window rows and the window cannot be split between the
-# rows. The lane units take the rest of the band, east and west of it. The north center column holds
-# the region loader and the run base, whose inputs both come from the north, and the south center
-# column the window anchor, since the band cannot take all four units.
+# Portrait fences
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($row_halo * $dbu)}]
@@ -34,13 +28,15 @@ foreach inst [instances_of $tile_sram] {
 set band_bottom [expr {$south_top + $halo}]
 set band_top [expr {$north_bottom - $halo}]
 
-# Window and crossbar: the center columns' width and 16 um on either side, the band's full height,
-# about 44% full before repair as the base's center column was
+# Window and crossbar in one piece across the middle band, the center columns' width and 16 um on
+# either side, about 44% full before repair. Every read bit feeds both window rows, so the window
+# cannot be split between the SRAM rows.
 set reach [expr {round(16 * $dbu)}]
 set fences [list [fence window_crossbar [list [expr {$center_left - $reach}] $band_bottom [expr {$center_right + $reach}] $band_top] \
   {u_window.* u_crossbar.*}]]
 
-# Region loader and run base in the north center column, window anchor in the south one
+# Region loader and run base in the north center column, window anchor in the south one, since the
+# middle band cannot take them as well
 lappend fences [fence north_column [list $center_left [expr {$north_bottom - $halo}] $center_right [expr {$north_top + $halo}]] \
   {u_region_loader.* u_run_base.*}]
 lappend fences [fence south_column [list $center_left [expr {$south_bottom - $halo}] $center_right [expr {$south_top + $halo}]] \

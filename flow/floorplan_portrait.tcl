@@ -1,12 +1,4 @@
-# Portrait floorplan: two SRAM rows around a middle band, sourced by flow/floorplan.tcl
-#
-# A tile SRAM cannot turn by 90 degrees, since its pins are M4 shapes on a long edge and M4 runs
-# east-west, so the portrait outline stacks two rows of four. The north row holds the even-row banks
-# and the south row the odd-row banks, so that every window read takes half its data from each row.
-# In each row the word-0 pair stands west of a center column, mirrored so that its pins face east,
-# and the word-1 pair east of it in R0, so that each read takes one word from each side. The south
-# row is flipped north to south, so that the read pins of both rows, in the lowest 37 um of the pin
-# edge in R0, face the middle band, and its write data and address pins face the south band.
+# Portrait floorplan
 
 # Find the SRAM rows, each pair sorted from the center column outward: buffer 0 inner, buffer 1 outer
 set tile_srams [instances_of $tile_sram]
@@ -69,8 +61,9 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place both rows. West of the center column the pins face east (MY, or R180 flipped), east of it
-# they face west (R0, or MX flipped).
+# Place both rows, word-0 pairs west of the center column and word-1 pairs east, pins facing it. The
+# south row is flipped north to south, since an SRAM's read pins lie in the lowest 37 um of its pin
+# edge in R0 and must face the middle band in both rows.
 set center_x [expr {$core_margin + $outer_channel + 2 * $sram_width + $pin_channel}]
 foreach row {north south} y [list $north_row_y $south_row_y] west {MY R180} east {R0 MX} {
   set x [expr {$center_x - $sram_width}]
