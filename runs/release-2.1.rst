@@ -81,4 +81,6 @@ among them, equal to the rebuilt ones.
 The 1.0 GHz grade and its portrait derivative are released. The 1.2 GHz
 grade is not signed off: it passes every check under the release bars but its
 placed cells, 56,264 against at most 56,000, which stand open in
-``tb/pending`` with the attempts that missed them (``runs/fast-grade-trial.rst``).
+``tb/pending`` with the attempts that missed them (``runs/fast-grade-trial.rst``). The commits after
+44ea869 change documents, records and script comments only; the portrait
+layout rebuilt after the comment change gave the same placed DEF.
