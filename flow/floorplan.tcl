@@ -27,7 +27,30 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 puts [format "Synthesized area: cells %.0f um2, SRAMs %.0f um2, core at %.0f%% utilization %.0f um2" \
   $cell_area $macro_area [expr {100 * $target_utilization}] $core_area]
 
-# Outline, SRAMs, taps, power grid, channel keep-outs and pins, as the outline sets them
+# SRAM sizes
+set tile_srams [instances_of $tile_sram]
+set table [lindex [instances_of $table_sram] 0]
+if {[llength $tile_srams] != 8 || $table eq ""} {
+  error "expected eight tile SRAMs and one table SRAM, found [llength $tile_srams] and [llength $table]"
+}
+set sram_master [[lindex $tile_srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set table_master [$table getMaster]
+set table_width [expr {double([$table_master getWidth]) / $dbu}]
+set table_height [expr {double([$table_master getHeight]) / $dbu}]
+
+# An MY copy on the chip's grid keeps its M5 pins on track only if the die is an odd number of half
+# M5 pitches wide, so the east margin gives up 24 nm
+set die_width [expr {(floor(($core_width + 2 * $core_margin) / 0.048 - 0.5) + 0.5) * 0.048}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAMs, taps, power grid, channel keep-outs and pins, as the outline sets them
 source flow/floorplan_$outline.tcl
 
 source flow/scan_swap.tcl

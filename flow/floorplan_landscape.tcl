@@ -1,8 +1,6 @@
 # Landscape floorplan: one SRAM row across the middle, sourced by flow/floorplan.tcl
 
 # Find the SRAM groups, even rows west and odd rows east, sorted from the center outward
-set tile_srams [instances_of $tile_sram]
-set table [lindex [instances_of $table_sram] 0]
 set west_srams {}
 set east_srams {}
 foreach inst $tile_srams {
@@ -12,15 +10,9 @@ foreach inst $tile_srams {
     lappend east_srams $inst
   }
 }
-if {[llength $west_srams] != 4 || [llength $east_srams] != 4 || $table eq ""} {
-  error "expected four SRAMs in each group and one table SRAM, found [llength $west_srams], [llength $east_srams] and [llength $table]"
+if {[llength $west_srams] != 4 || [llength $east_srams] != 4} {
+  error "expected four SRAMs in each group, found [llength $west_srams] and [llength $east_srams]"
 }
-set sram_master [[lindex $tile_srams 0] getMaster]
-set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set table_master [$table getMaster]
-set table_width [expr {double([$table_master getWidth]) / $dbu}]
-set table_height [expr {double([$table_master getHeight]) / $dbu}]
 
 # Measure the window and crossbar, which the center column holds
 set center_cell_area 0.0
@@ -44,16 +36,6 @@ puts [format "Starting utilization %.1f%% of the release 1.1 core, window and cr
 set row_width [expr {$row_width + $center_width}]
 puts [format "Core %.2f x %.2f um (%.2f:1), SRAM row %.2f um with a center column of %.2f um for %.0f um2 of window and crossbar" \
   $core_width $core_height [expr {$core_width / $core_height}] $row_width $center_width $center_cell_area]
-
-# An MY copy on the chip's grid keeps its M5 pins on track only if the die is an odd number of half
-# M5 pitches wide, so the east margin gives up 24 nm
-set die_width [expr {(floor(($core_width + 2 * $core_margin) / 0.048 - 0.5) + 0.5) * 0.048}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the SRAM row across the middle
 set row_y [expr {$core_margin + [snap [expr {($core_height - $sram_height) / 2}] 2.16]}]

@@ -1,8 +1,6 @@
 # Portrait floorplan
 
 # Find the SRAM rows, each pair sorted from the center column outward: buffer 0 inner, buffer 1 outer
-set tile_srams [instances_of $tile_sram]
-set table [lindex [instances_of $table_sram] 0]
 set rows [dict create]
 foreach row {north south} parity {r0 r1} {
   foreach side {west east} word {w0 w1} {
@@ -18,15 +16,6 @@ foreach row {north south} parity {r0 r1} {
     dict set rows $row $side $pair
   }
 }
-if {$table eq ""} {
-  error "no table SRAM"
-}
-set sram_master [[lindex $tile_srams 0] getMaster]
-set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set table_master [$table getMaster]
-set table_width [expr {double([$table_master getWidth]) / $dbu}]
-set table_height [expr {double([$table_master getHeight]) / $dbu}]
 
 # Each row: an outer channel, two SRAMs with a pin channel between them, the center column, two SRAMs
 # with their channel, the channel before the table and the table, and the outer channel; the south
@@ -50,16 +39,6 @@ puts [format "Core %.3f x %.3f um (%.2f:1), rows of %.2f um with center columns 
 puts [format "South row from y %.3f, north row from y %.3f um: south band %.2f, middle band %.2f, north band %.2f um" \
   $south_row_y $north_row_y [expr {$south_row_y - $core_margin}] $middle_band \
   [expr {$core_margin + $core_height - $north_row_y - $sram_height}]]
-
-# An MY copy on the chip's grid keeps its M5 pins on track only if the die is an odd number of half
-# M5 pitches wide, so the east margin gives up 24 nm
-set die_width [expr {(floor(($core_width + 2 * $core_margin) / 0.048 - 0.5) + 0.5) * 0.048}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place both rows, word-0 pairs west of the center column and word-1 pairs east, pins facing it. The
 # south row is flipped north to south, since an SRAM's read pins lie in the lowest 37 um of its pin
