@@ -47,7 +47,7 @@ INPUTS_groute = $(BUILD_DIR)/place.def $(CONSTRAINTS) $(FLOW_COMMON) flow/groute
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "grade $(GRADE)"; $(if $(filter portrait,$(OUTLINE)),echo "outline $(OUTLINE)";) sha256sum $(INPUTS_$*); } > $@.new
+	@{ echo "grade $(GRADE), outline $(OUTLINE)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD_DIR)/floorplan.sum: $(BUILD_DIR)/synth.v
