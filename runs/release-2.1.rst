@@ -81,6 +81,16 @@ among them, equal to the rebuilt ones.
 The 1.0 GHz grade and its portrait derivative are released. The 1.2 GHz
 grade is not signed off: it passes every check under the release bars but its
 placed cells, 56,264 against at most 56,000, which stand open in
-``tb/pending`` with the attempts that missed them (``runs/fast-grade-trial.rst``). The commits after
-44ea869 change documents, records and script comments only; the portrait
-layout rebuilt after the comment change gave the same placed DEF.
+``tb/pending`` with the attempts that missed them (``runs/fast-grade-trial.rst``).
+
+A first start of this run, on commit 89657ea, was stopped after a minute,
+before any layout stage: its make target would have stopped at the 1.2 GHz
+grade's release failure, and the portrait sign-off came after it. Commit
+44ea869 put the portrait grade ahead and lets every configuration be judged.
+
+The commits after 44ea869 change documents, records and script comments, and
+two flow scripts without changing a result: the SRAM sizes and the die are set
+once in ``flow/floorplan.tcl`` (1d9a87a), and the stage input records name the
+outline on one line (c7fab93). After them the floorplans of all three
+configurations and the placed DEFs were rebuilt in the working build and came
+out byte for byte; the later stages were not rebuilt.

@@ -66,7 +66,9 @@ attempts listed there. A release run from a clean clone of commit 44ea869
 (`runs/release-2.1.rst`) gave SIGNOFF PASS for `dsc` and `dsc_tall` with 30
 checks each, `record` among them, and SIGNOFF FAIL for `dsc_fast` on that goal
 alone, since the release bars admit nothing open; all three layouts were
-rebuilt byte for byte. The trial that set the portrait floorplan is
+rebuilt byte for byte. Two later commits tidy the flow without changing a
+result: the floorplans and placed layouts of all three configurations were
+rebuilt after them byte for byte. The trial that set the portrait floorplan is
 in `runs/tall-outline-trial.rst`, the floorplans in `runs/layout.png`,
 `runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases
 in `doc/design_review.rst`, and the release history in `doc/releases.rst`.
