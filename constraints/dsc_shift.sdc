@@ -46,7 +46,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Crossings between clk and pclk
 # No chain mixes the clocks, and the tester runs them apart. Bound the crossings to one shift period,
-# which also covers rst_n where it reaches the APB side's reset flag with its 2000 ps outside.
+# which also covers rst_n where it reaches the APB side's core-reset flag through both reset bypasses
+# with its 2000 ps outside.
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound applies from the APB side into the core
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks pclk] -to [get_clocks clk]

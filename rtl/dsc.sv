@@ -203,7 +203,7 @@ module dsc
   dsc_apb_bridge u_apb_bridge (
     .pclk            (pclk),
     .apb_reset_n     (apb_reset_n),
-    .rst_n           (rst_n),
+    .core_reset_n    (core_reset_n),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .apb_psel        (apb_psel),

@@ -3,7 +3,7 @@
 module dsc_apb_bridge (
   input  logic        pclk,
   input  logic        apb_reset_n,
-  input  logic        rst_n,
+  input  logic        core_reset_n,
   input  logic        scan_mode,
   input  logic        scan_en,
 
@@ -41,6 +41,8 @@ module dsc_apb_bridge (
 
   bridge_state_t state;
   logic core_running;
+  logic core_stopped;
+  logic core_reset_seen;
   logic core_reset;
   logic acknowledge_seen;
   logic irq_seen;
@@ -51,15 +53,28 @@ module dsc_apb_bridge (
   logic hold_clk;
   logic read_clk;
 
-  // Raise the core-reset flag with rst_n, drop it two edges after release
+  // Raise the core-reset flag with the core's own reset, and drop it two edges
+  // after the core has left reset, so that the flag stays set while clk is
+  // stopped with the core held in reset
   dsc_reset_sync u_core_reset_flag (
     .clk           (pclk),
-    .async_reset_n (rst_n),
+    .async_reset_n (core_reset_n),
     .scan_mode     (scan_mode),
     .reset_n       (core_running)
   );
 
-  assign core_reset = ~core_running;
+  assign core_stopped = ~core_running;
+
+  // The flag is raised asynchronously, so the transfer state sees it only
+  // through a synchronizer. In scan mode the tester drives rst_n directly and
+  // the synchronizer is bypassed.
+  dsc_sync u_flag_sync (
+    .clk (pclk),
+    .d   (core_stopped),
+    .q   (core_reset_seen)
+  );
+
+  assign core_reset = scan_mode ? core_stopped : core_reset_seen;
 
   // Synchronize the acknowledge and the status
   dsc_sync u_acknowledge_sync (
@@ -99,6 +114,10 @@ module dsc_apb_bridge (
         WAIT_LOW: begin
           if (!acknowledge_seen) begin
             state <= IDLE;
+          end else if (apb_psel && core_reset) begin
+            state <= RESPOND;
+            pready_q <= 1'b1;
+            apb_pslverr <= 1'b1;
           end
         end
         IDLE: begin
@@ -155,5 +174,9 @@ module dsc_apb_bridge (
   // Check that every answer falls in an access phase
   assert property (@(posedge pclk) disable iff (!apb_reset_n) pready_q |-> apb_psel && apb_penable)
     else $error("APB answer outside an access phase");
+
+  // Check that the request is high only while the bridge waits for the answer
+  assert property (@(posedge pclk) disable iff (!apb_reset_n) request |-> state == REQUEST)
+    else $error("APB request held outside a transfer");
 
 endmodule

@@ -61,10 +61,17 @@ reason = "the registers hold the read data while the acknowledge is high; the br
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_apb_bridge.u_core_reset_flag.stage1", "u_apb_bridge.u_core_reset_flag.stage2", "u_core_reset_sync.stage1", "u_core_reset_sync.stage2",
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2",
       "u_cmd_in.u_ready_reset.stage1", "u_cmd_in.u_ready_reset.stage2", "u_tile_writer.u_ready_reset.stage1", "u_tile_writer.u_ready_reset.stage2"]
 modes = ["func"]
-reason = "rst_n clears the core's reset synchronizer, the ready outputs' own copies of it and the bridge's core-reset flag at once, and is released through two stages of each"
+reason = "rst_n clears the core's reset synchronizer and the ready outputs' own copies of it at once, and is released through two stages of each"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_apb_bridge.u_core_reset_flag.stage1", "u_apb_bridge.u_core_reset_flag.stage2"]
+modes = ["func"]
+reason = "the core's synchronized reset sets the bridge's core-reset flag at once and is released through the flag's two stages on pclk, so the flag stays set until the core has left reset; the bridge reads the flag through a further two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
