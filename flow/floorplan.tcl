@@ -50,6 +50,18 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Place a signal pin on its box from an earlier abstract
+proc place_pin_box {name layer left bottom right top} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [[$block getTech] findLayer $layer] $left $bottom $right $top
+  $pin setPlacementStatus FIRM
+}
+
 # SRAMs, taps, power grid, channel keep-outs and pins, as the outline sets them
 source flow/floorplan_$outline.tcl
 

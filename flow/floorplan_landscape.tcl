@@ -92,14 +92,4 @@ foreach {left right} $edges {
 # and each interface on its edge by the units it serves, on M5 to the north and south and on M4
 # and M6 to the west and east. Each pin takes its box exactly, since a center and a size round an
 # odd length by a nanometer.
-proc place_pin_box {name layer left bottom right top} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $name]
-  foreach pin [$port getBPins] {
-    odb::dbBPin_destroy $pin
-  }
-  set pin [odb::dbBPin_create $port]
-  odb::dbBox_create $pin [[$block getTech] findLayer $layer] $left $bottom $right $top
-  $pin setPlacementStatus FIRM
-}
 source flow/pin_places.tcl

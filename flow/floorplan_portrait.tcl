@@ -103,56 +103,9 @@ foreach row {north south} y [list $north_row_y $south_row_y] {
   }
 }
 
-# Pins, each interface on its edge of the port table, centered on the units that it serves, on M5
-# to the north and south and on M4 and M6 to the west and east. The clock and reset pins enter on
-# the side that the outline's rules name; the APB clock and reset enter beside the APB pins.
-proc ports_named {patterns} {
-  set names {}
-  foreach port [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$port getName]]} {
-        lappend names [$port getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-proc edge_span {edge middle half} {
-  format "%s:%.2f-%.2f" $edge [expr {$middle - $half}] [expr {$middle + $half}]
-}
-set center_mid [expr {$center_x + $center_width / 2}]
-set band_mid [expr {$south_row_y + $sram_height + $middle_band / 2}]
-set register_strip_mid [expr {($table_x - $pin_channel + $core_right) / 2}]
-set clock_side [dict get $outline_rules clock_pin_side]
-switch $clock_side {
-  north {
-    set clock_edge top
-    set clock_at [list [expr {$die_width / 2 - 0.48}] $die_height]
-    set reset_at [list [expr {$die_width / 2 + 0.48}] $die_height]
-  }
-  west {
-    set clock_edge left
-    set clock_at [list 0 [expr {$band_mid - 0.48}]]
-    set reset_at [list 0 [expr {$band_mid + 0.48}]]
-  }
-  east {
-    set clock_edge right
-    set clock_at [list $die_width [expr {$band_mid - 0.48}]]
-    set reset_at [list $die_width [expr {$band_mid + 0.48}]]
-  }
-  default {
-    error "no clock pin side $clock_side"
-  }
-}
-set clock_layer [expr {$clock_side eq "north" ? "M5" : "M4"}]
-place_pin -pin_name clk -layer $clock_layer -location $clock_at -force_to_die_boundary
-place_pin -pin_name rst_n -layer $clock_layer -location $reset_at -force_to_die_boundary
-place_pin -pin_name pclk -layer M5 -location [list [expr {$register_strip_mid - 0.48}] 0] -force_to_die_boundary
-place_pin -pin_name presetn -layer M5 -location [list [expr {$register_strip_mid + 0.48}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_named src_*] -region [edge_span left $band_mid [expr {$middle_band / 2 - 1}]]
-set_io_pin_constraint -pin_names [ports_named cmd_*] -region [edge_span top $center_mid 20]
-set_io_pin_constraint -pin_names [ports_named pix_*] -region [edge_span right $band_mid [expr {$middle_band / 2 - 1}]]
-set_io_pin_constraint -pin_names [ports_named {apb_* sts_*}] -region [edge_span bottom $register_strip_mid 12]
-set_io_pin_constraint -pin_names [ports_named scan_*] -region [edge_span bottom $center_mid 16]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Put every signal pin where release 2.1 placed it, because the chip's abstract of the portrait
+# outline stays that release's. The pin placer had put each interface on its edge of the port table,
+# centered on the units that it serves, on M5 to the north and south and on M4 and M6 to the west
+# and east, with the clock and reset pins at the north middle and the APB clock and reset beside
+# the APB pins.
+source flow/pin_places_portrait.tcl

@@ -101,12 +101,15 @@ set supply_top_layer M9
 # Placement
 set place_density 0.50
 
-# Global route: shares of M2 and M3 kept for pin access (see flow/route.tcl). In the portrait outline
-# the routes from the lane units into the south center column cross the corner of the south row's
-# inner word-1 SRAM, where M4 is the SRAM's, and left one M2 track over at the route stage.
+# Global route: shares of M2 and M3 kept for pin access (see flow/route.tcl). M2 keeps less where
+# the route stage left a gcell edge over. In the portrait outline, M2 edges between the middle band
+# and the center columns stood one track over at 20% and again at 15%, and in the 1.2 GHz grade one
+# M2 edge of the window stood one track over at 20%.
 set m2_adjustment 0.2
 set m3_adjustment 0.1
 if {$outline eq "portrait"} {
+  set m2_adjustment 0.1
+} elseif {$grade eq "dsc_fast"} {
   set m2_adjustment 0.15
 }
 
