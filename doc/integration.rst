@@ -559,20 +559,32 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted
 asynchronously and released through a two-stage synchronizer on its own
-clock, so you need not release it in step with any clock. Both clocks must
-run for a release to take effect.
+clock, so you need not release it in step with any clock. A release takes
+effect once its clock runs. The core leaves reset at the second rising edge
+of ``clk`` after ``rst_n`` rises, and the APB side at the second rising edge
+of ``pclk`` after ``presetn`` rises. In both cases a third edge is possible
+when the release falls close to an edge.
 
-At power-up, assert both resets and release them in either order. The core
-leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
-the APB side at the second rising edge of ``pclk`` after ``presetn`` rises. In
-both cases a third edge is possible when the release falls close to an edge.
-Start the first APB transfer three ``pclk`` cycles or more after ``rst_n``
-rises. An earlier one can end with ``apb_pslverr`` high and no effect.
+The APB side sees the core reset as a flag that is set at once when ``rst_n``
+falls and clears two or three ``pclk`` edges after the core has left reset.
+The bridge reads the flag through a two-stage synchronizer on ``pclk``, and
+while it sees the flag set it ends every transfer with ``apb_pslverr`` high
+(*Interface of the die-shift compensator*, section Core reset alone). A
+transfer that starts five ``pclk`` cycles or more after the core has left
+reset is performed. At the rated clocks the core leaves reset a few
+nanoseconds after ``rst_n`` rises, so that is six ``pclk`` cycles after the
+rise.
 
-You can reset either side alone while the other runs. While ``rst_n`` is
-low, the bridge ends every transfer with ``apb_pslverr`` high. While
-``presetn`` is low, ``apb_pready`` is low and the core keeps running. Neither
-reset clears the tile SRAMs or the descriptor table.
+At power-up, assert both resets and release them in either order. If ``clk``
+is stopped when ``rst_n`` rises (from a PLL that locks late, for example), the
+core stays in reset until ``clk`` runs, and every APB transfer until then ends
+with ``apb_pslverr`` high.
+
+You can reset either side alone while the other runs. Hold ``rst_n`` low for
+at least three ``pclk`` cycles, so that the bridge sees the core reset before
+the core leaves it. While ``presetn`` is low, ``apb_pready`` is low and the core keeps running. Neither reset clears
+the tile SRAMs or the descriptor table. With ``scan_mode`` high the flag
+follows ``rst_n`` directly, with its synchronizers bypassed.
 
 Scan
 ----

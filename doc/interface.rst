@@ -119,7 +119,7 @@ Ports
      - 1
      - out
      - ``pclk``
-     - The transfer had no effect, see `Resets`_
+     - The transfer was refused or cut by a core reset, see `Resets`_
    * - ``sts_irq``
      - 1
      - out
@@ -156,7 +156,9 @@ In functional operation ``scan_en`` and ``scan_mode`` must be low.
 Every valid/ready port transfers on a rising edge at which both valid and
 ready are high. A ready output is a register, gated by the domain's reset, so
 it never depends on the valid or data offered in the same cycle. Valid and
-data must stay stable until the transfer.
+data must stay stable until the transfer. An offer that is left untaken when a
+reset, a clear of exposure enable or a halt ends the sequence may be withdrawn
+or changed.
 
 Pixels, words and tiles
 -----------------------
@@ -183,9 +185,10 @@ Tiles follow each other with no gap or marker, tile 0 of a sequence first.
 The block takes beats only while a sequence is active and a tile buffer is
 free to fill. ``src_ready`` is low while the core is in reset, from reset until
 a start command is accepted, and from the edge at which exposure enable clears
-until the next start command is accepted. Beats accepted before exposure
-enable clears are dropped with the buffers, so the rasterizer must restart at
-beat 0 of tile 0 for each new sequence.
+until the next start command is accepted. It rises at the edge after a start
+command is taken. Beats accepted before exposure enable clears are dropped
+with the buffers, so the rasterizer must restart at beat 0 of tile 0 for each
+new sequence.
 
 Run commands
 ------------
@@ -259,7 +262,9 @@ command taken at the same edge. After a run that ends a tile, ``cmd_ready``
 stays high only if the next tile's buffer is already full and its region set
 loaded, so in sustained operation no cycle is lost at a tile boundary. After a
 start command it is low until tile 0 is in its buffer and its region set is
-loaded.
+loaded. For the expected tile, ``cmd_ready`` rises at the second edge after the
+tile's last beat is taken or at the 23rd edge after the command that announced
+the tile, whichever is later.
 
 Sequence errors
 ~~~~~~~~~~~~~~~
@@ -299,19 +304,21 @@ at edge n+1, the edge at which ``SEQ_ERROR`` sets:
   command is taken after the error.
 - A command taken at edge n+1 is handled like any command taken at the edge at
   which exposure enable clears: a run of the expected tile leaves with its
-  data, and any other command is a sequence error of its own (all pixels 0,
-  ``pix_overflow``, no other effect).
-- Every run already accepted leaves with its data, the erroneous one with all
-  pixels 0 and ``pix_overflow`` set. Once the pipeline is empty, both tile
-  buffers and both region sets are emptied and ``ACTIVE`` clears.
-- ``RUN_COUNT`` counts every run that left the east port, the erroneous run and
-  the one taken at edge n+1 included. Once ``ACTIVE`` reads 0 it no longer
-  changes, and if it was written 0 before the start command it is the number
-  of runs that the block took in the sequence: every run up to that number
-  was taken, in order, and none after it. The erroneous run is the last of
-  them, or the one before the last when a command was taken at edge n+1; the
-  sequencer knows which from its own count of accepted commands, and
-  ``OVERFLOW_COUNT`` and ``pix_overflow`` mark the blank runs.
+  data, and any other command is a sequence error of its own, as
+  *Sequence errors* describes.
+- Every run already accepted leaves with its data, and an erroneous run with
+  all pixels 0 and ``pix_overflow`` set. An erroneous start command produces
+  no output. Once the pipeline is empty, both tile buffers and both region sets
+  are emptied and ``ACTIVE`` clears.
+- ``RUN_COUNT`` counts every run that left the east port, including an
+  erroneous command and the command taken at edge n+1 when they are runs.
+  Once ``ACTIVE`` reads 0 it no longer changes, and if it was written 0 before
+  the start command it is the number of runs that the block took in the
+  sequence: every run up to that number was taken, in order, and none after
+  it. An erroneous run is the last of them, or the one before the last when a
+  run was taken at edge n+1. The sequencer knows which from its own count of
+  accepted commands, and ``OVERFLOW_COUNT`` and ``pix_overflow`` mark the
+  blank runs.
 - Exposure enable stays clear until software sets it again. The next start
   command is then taken as after any end of a sequence, and tile 0 is expected.
   Setting it again while the halted sequence still drains does not resume
@@ -322,9 +329,15 @@ Ending a sequence
 
 Clearing exposure enable ends the sequence. From the edge at which the write
 takes effect, ``cmd_ready`` and ``src_ready`` are low. Runs already accepted
-leave normally with their data. Once the pipeline is empty, both tile buffers
-and both region sets are emptied, ``ACTIVE`` clears, and the next start
-command can be taken once exposure enable is set again.
+leave normally with their data. The pipeline is empty from the edge at which
+the last run leaves. ``ACTIVE`` clears at the first edge after both the last
+run has left the east port and exposure enable has cleared, edge n+11 for the
+last run accepted at edge n. Both tile buffers and both region sets are
+emptied at the same edge, and the next start command can be taken once
+exposure enable is set again.
+
+A start command taken at the edge at which the write takes effect begins a
+sequence that ends at once.
 
 Latency and throughput
 ----------------------
@@ -332,10 +345,11 @@ Latency and throughput
 A command accepted at rising edge n drives ``pix_valid`` from edge n+10, for
 one cycle, with that run's pixels and flag. While ``pix_valid`` is low,
 ``pix_overflow`` is low and ``pix_data`` keeps the last run's pixels (0 from
-reset is not guaranteed, since the data register has no reset). The latency is 10 cycles for every
-run, whatever its regions, flags or errors. Outputs come in the order of the
-commands. The block accepts one run per cycle, and the east port has no
-back-pressure.
+reset is not guaranteed, since the data register has no reset). The first edge
+of a core reset can load ``pix_data`` with the pixels of a run that is lost.
+The latency is 10 cycles for every run, whatever its regions, flags or
+errors. Outputs come in the order of the commands. The block accepts one run
+per cycle, and the east port has no back-pressure.
 
 A start command produces no output.
 
@@ -345,8 +359,8 @@ Tile buffers
 The block holds two tiles. A buffer is empty, filling, full, or being read.
 The writer fills the buffers in turn, tile t into buffer t mod 2, and starts a
 buffer only when it is empty. A buffer is released once the last run of its
-tile has read the tile SRAMs (edge n+6 for a run accepted at edge n), and the
-writer can refill it from the next cycle on. A tile is written in 512 beats and
+tile has read the tile SRAMs (edge n+6 for a run accepted at edge n), and
+``src_ready`` rises for it at edge n+7. A tile is written in 512 beats and
 read in 672 runs in normal operation, so the writer stays ahead.
 
 Descriptor table
@@ -542,7 +556,8 @@ Table access
 A write to the lower half of a table word is held in a register and does not
 reach the table. A write to the upper half of word j writes the held lower half
 and the new upper half to word j together. A read of either half returns that
-half of the stored word. A table word is never seen half written.
+half of the stored word. A table word is never seen half written. A core
+reset clears the held lower half to 0.
 
 The table has one port, shared by APB and the loader. An APB access that
 arrives while the loader reads waits until the load is done, which takes at
@@ -556,9 +571,17 @@ APB transfers
 -------------
 
 A transfer has the usual setup and access phases. The access phase lasts until
-the request has crossed into the core and the answer has come back, typically
-6 to 8 ``pclk`` cycles. ``apb_pslverr`` is low on every transfer that took
-effect.
+the request has crossed into the core and the answer has come back. With
+``clk`` at 1.0 GHz (1.2 GHz in the fast grade), ``pclk`` at 100 MHz and no
+reset during the transfer, the access phase takes 4 ``pclk`` cycles, counted
+from the edge that ends the setup phase to the edge at which ``apb_pready`` is
+high, when two or more idle ``pclk`` cycles come before the setup phase. It
+takes 1 more after one idle cycle and 2 more after none. A table read or
+upper-half write that waits for a load (see `Table access`_) can take up to 2
+more again, so no access phase is longer than 8 cycles.
+
+``apb_pslverr`` is high only on a transfer that a core reset refuses or cuts,
+as *Core reset alone* describes.
 
 Resets
 ------
@@ -574,18 +597,40 @@ clear and no sequence is active when the core leaves reset. The tile SRAMs and
 the table are not reset: a table write that reached the table before the reset
 stands.
 
-On the APB side, ``rst_n`` sets a core-reset flag at once. While the flag is
-set, the bridge ends every transfer with ``apb_pslverr`` high and no effect,
-including one that was in flight when ``rst_n`` fell. The flag clears at the
-second or third rising edge of ``pclk`` after ``rst_n`` rises. After its reset
-the core ignores a request until it has seen the request line low, so a
-transfer from before the reset is never performed afterwards.
+On the APB side, a core-reset flag is set at once when ``rst_n`` falls. The
+flag clears at the second rising edge of ``pclk`` after the core has left
+reset, or at the third when the core leaves reset close to a ``pclk`` edge.
+The core leaves reset only on ``clk`` edges, so a release of ``rst_n`` while
+``clk`` is stopped takes effect once ``clk`` runs, and the flag stays set until
+then.
+
+The bridge reads the flag through a two-stage synchronizer on ``pclk``. While
+it sees the flag set, it ends every transfer with ``apb_pslverr`` high, also
+one that waits for the core's answer or for the acknowledge of an earlier
+transfer to fall. Such a transfer has no effect, except that a table write in
+flight when ``rst_n`` fell may have reached the table. Until the bridge sees
+the flag, two or three ``pclk`` edges after ``rst_n`` falls, a transfer that
+the core answered before the reset can still end normally. A transfer whose
+setup phase ends at one of those edges is passed to the core, which ignores
+it while in reset, and ends with ``apb_pslverr`` high once the flag is seen.
+This needs ``rst_n`` to stay low for at least three ``pclk`` cycles (30 ns).
+After a shorter pulse the core can leave reset before the bridge sees the
+flag, and a transfer that starts in that time can take effect although it ends
+with ``apb_pslverr`` high.
+After its reset the core ignores a request until it has seen the request line
+low, so a transfer from before the reset is never performed afterwards.
 
 In the first cycle after the core leaves reset, ``cmd_ready`` and
-``src_ready`` are low because exposure enable is clear. An APB transfer in the
-first ``pclk`` cycle after ``rst_n`` rises ends with ``apb_pslverr`` or is
-performed, depending on whether the flag has cleared. One that starts three
-``pclk`` cycles or more after ``rst_n`` rises is performed.
+``src_ready`` are low because exposure enable is clear. A transfer that starts
+five ``pclk`` cycles or more after the core has left reset is performed, and
+an earlier one ends with ``apb_pslverr`` high or is performed, depending on
+when the bridge sees the flag clear. With ``clk`` at its rated frequency the
+core leaves reset within a few nanoseconds of the rise of ``rst_n``, so at the
+rated clocks every transfer that starts six ``pclk`` cycles or more after
+``rst_n`` rises is performed.
+
+With ``scan_mode`` high the tester drives ``rst_n`` directly, and the flag
+follows ``rst_n`` with its synchronizers bypassed.
 
 APB reset alone
 ~~~~~~~~~~~~~~~

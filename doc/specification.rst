@@ -95,9 +95,17 @@ the same edge as the core's, so that the gate's path to the pin stays short at
 All configuration lives in the core domain. A register access crosses from
 ``pclk`` by a four-phase request and acknowledge through two-stage
 synchronizers, with address and data held stable in source-domain registers.
-The core reset reaches the APB side as a flag that ``rst_n`` sets at once and
-that clears two ``pclk`` edges after ``rst_n`` rises, so a reset of either
-domain alone leaves the other working.
+The core reset reaches the APB side as a flag. The core's synchronized reset
+sets it at once when ``rst_n`` falls, and a reset synchronizer on ``pclk``
+clears it two ``pclk`` edges after the core has left reset (three when the
+core leaves reset close to a ``pclk`` edge). A release of ``rst_n`` while
+``clk`` is stopped therefore takes effect on both sides once ``clk`` runs. The
+flag is raised asynchronously, so the bridge's transfer logic reads it only
+through a second two-stage synchronizer on ``pclk``. While the bridge sees the
+flag set, it ends every transfer with ``apb_pslverr`` high, also one that
+waits for the core's answer or for an earlier acknowledge to fall, so a reset
+of either domain alone leaves the other working. With ``scan_mode`` high, the
+flag follows ``rst_n`` and both of its synchronizers are bypassed.
 
 Data flow and units
 -------------------
@@ -173,10 +181,10 @@ Source tiles overlap
 A 256 x 128 source tile serves an output tile of 192 x 112 pixels, with a
 margin of 32 columns and 8 rows on every side. A run can reach any source
 pixel within that margin, so a die may be shifted by up to 32 columns or 8
-rows, less what its rotation adds over the tile (8 rows over 192 columns is a
-slope of 0.042), with no seam between tiles. The margin is held in the
-converted offsets, so the block accepts any run from 0 to 7 and any row from 0
-to 127.
+rows, less what its rotation adds over the tile, up to the slope of 1/31 that
+the window serves (section Window), with no seam between tiles. The margin is
+held in the converted offsets, so the block accepts any run from 0 to 7 and
+any row from 0 to 127.
 
 Descriptors
 ~~~~~~~~~~~
