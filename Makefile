@@ -511,6 +511,42 @@ x-check-netlist: $(CHECK_NETLIST)
 	  > $(CHECKS_DIR)/x-check-netlist/run.log 2>&1 || status=$$?; \
 	  python3 scripts/x_check.py $(CHECKS_DIR)/x-check-netlist/run.log --status $$status
 
+# The bench's core-reset run on the RTL with the bridge probe bound in, which must pass and measure the
+# core-reset flag's edges. The bad run forces the bridge's request high after each core reset caught at
+# a setup edge, and must fail on the RTL's request assertion.
+.PHONY: bridge-probe bridge-probe-bad
+BRIDGE_PROBE_FILES = $(RTL_FILES) tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv $(KIT_CELL_MODELS) \
+  tb/dsc_tb.sv tb/dsc_bridge_probe.sv
+BRIDGE_PROBE_ARGS = +test=core_reset +then=bridge_reset +probe +period_ns=$(BENCH_PERIOD_NS)
+
+bridge-probe:
+	@mkdir -p $(CHECKS_DIR)/bridge-probe
+	printf "%s\n" $(BRIDGE_PROBE_FILES) > $(CHECKS_DIR)/bridge-probe/files.f
+	@echo "bridge-probe: running $(BRIDGE_PROBE_ARGS)"
+	@log=$(CHECKS_DIR)/bridge-probe/run.log; status=0; \
+	$(call simulate,$(CHECKS_DIR)/bridge-probe/files.f,dsc_tb,$(BRIDGE_PROBE_ARGS)) > $$log 2>&1 || status=$$?; \
+	measured=$$(grep -c "flag seen \(set\|clear\) at pclk edge" $$log); \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	  grep "ERROR" $$log | head -5; echo "bridge-probe: FAIL (exit $$status, last line: $$(tail -1 $$log)), see $$log"; exit 1; \
+	fi; \
+	if [ $$measured -eq 0 ]; then echo "bridge-probe: FAIL, no edge of the core-reset flag was measured, see $$log"; exit 1; fi; \
+	echo "bridge-probe: PASS, $$measured edges of the core-reset flag measured"
+
+bridge-probe-bad:
+	@mkdir -p $(CHECKS_DIR)/bridge-probe-bad
+	printf "%s\n" $(BRIDGE_PROBE_FILES) > $(CHECKS_DIR)/bridge-probe-bad/files.f
+	@echo "bridge-probe-bad: running $(BRIDGE_PROBE_ARGS) +split_request"
+	@log=$(CHECKS_DIR)/bridge-probe-bad/run.log; status=0; \
+	$(call simulate,$(CHECKS_DIR)/bridge-probe-bad/files.f,dsc_tb,$(BRIDGE_PROBE_ARGS) +split_request) > $$log 2>&1 || status=$$?; \
+	if ! grep -q "request forced high in RESPOND" $$log; then \
+	  echo "bridge-probe-bad: FAIL, the request was never forced (exit $$status), see $$log"; exit 1; \
+	fi; \
+	if [ "$$(tail -1 $$log)" != "BENCH FAIL" ] || ! grep -q "APB request held outside a transfer" $$log; then \
+	  echo "bridge-probe-bad: FAIL, the run did not fail on the request assertion (exit $$status, last line: $$(tail -1 $$log)), see $$log"; \
+	  exit 1; \
+	fi; \
+	echo "bridge-probe-bad: split request caught"; grep -m 1 "APB request held outside a transfer" $$log
+
 # Netlist of the stage under check, written anew on every run
 $(CHECKS_DIR)/stage.v: FORCE
 	@mkdir -p $(@D)

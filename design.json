@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=core_reset",
+      "+test=core_reset +then=bridge_reset",
       "+test=apb_reset",
       "+test=late_source",
       "+test=sequence_errors",

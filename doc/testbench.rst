@@ -20,12 +20,22 @@ against ``clk`` drifts through every value over a run. The file list is
 ``tb/macros/``, the kit's sequential cell models (for the clock gate) and
 ``tb/dsc_tb.sv``.
 
+With ``+then=NAME`` a run goes on with a second script once its own has
+ended. The bench waits until every run of the first script has left, reads the
+four files of the case folder ``NAME`` and starts the streams again from
+command and beat 0. The second script must open with a power-up step, which resets
+both sides, so that it starts from the state its generator assumes. The time
+limit of each script counts from its start.
+
 The bench includes ``tb/dsc_harness.svh``, which holds the ports, the
 instance ``dut`` and the clock generator. The scan shift bench
 (``tb/dsc_scan_tb.sv``) and the unknown-value bench (``tb/dsc_xcheck_tb.sv``)
 include it too, and each bench declares its own reset and test pins with their
 levels at time 0 before the include. A simulator that does not search the
-including file's folder needs ``tb`` on its include path (``-Itb``).
+including file's folder needs ``tb`` on its include path (``-Itb``). The clock
+generator stops ``clk`` low after its current high phase while
+``clk_running`` is clear, and starts it again half a period after the bit is
+set.
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Every run
 prints ``FIGURE latency_cycles 10`` when all of its runs left exactly 10 cycles
@@ -70,8 +80,12 @@ at the start of the run has acted:
 - ``apb_pready``, ``sts_irq`` and ``sts_active`` are low while ``presetn`` is
   low, checked right after it falls and at every ``pclk`` edge of the reset.
 - Every transfer that should take effect ends with ``apb_pslverr`` low, and
-  every transfer that a core reset catches, or that starts during one, ends
-  with it high.
+  every transfer that starts during a core reset ends with it high. So does
+  every transfer that a core reset catches, unless it completes at one of the
+  first four ``pclk`` edges after ``rst_n`` falls. The core answered such a
+  transfer before the bridge saw its core-reset flag.
+- Every transfer ends within 200 ``pclk`` cycles of its access phase, and
+  within 100 from the start of the ``bridge_reset`` script.
 - The ready outputs follow the rules in the table below, which the bench
   evaluates from the handshakes that it has seen.
 - Register reads return the values that the bench expects from the writes and
@@ -91,10 +105,16 @@ at the start of the run has acted:
   after a change.
 - With ``scan_mode`` high and ``scan_en`` low, both domains run and each
   reset clears its own domain. A write in the first ``pclk`` cycle after
-  ``rst_n`` rises is performed, because the bridge's core-reset flag follows
-  ``rst_n`` directly. The first read after ``presetn`` rises waits at most one
-  ``pclk`` edge longer than a read from an idle bridge before the reset, where
-  a synchronized release would hold it two edges longer.
+  ``rst_n`` rises is performed, because in scan mode the bridge's core-reset
+  flag follows ``rst_n`` and the bridge reads it without its synchronizer. The
+  first read after ``presetn`` rises waits at most one ``pclk`` edge longer
+  than a read from an idle bridge before the reset, where a synchronized
+  release would hold it two edges longer.
+- After a core reset in functional mode, the bench starts the next transfer
+  five ``pclk`` cycles or more after the core has left reset, and it must be
+  performed.
+- No assertion of the RTL fails. The sign-off command fails every run that
+  prints an assertion error, whatever its last line.
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +200,105 @@ A repetition whose request falls on a ``clk`` edge, or comes at another edge
 than predicted, is not placed and must give one of the three outcomes. The run
 fails unless every meeting was placed exactly at the halt edge at least once.
 
+Core reset and the bridge's flag
+--------------------------------
+
+The bridge's core-reset flag is set at once when ``rst_n`` falls and clears
+two or three ``pclk`` edges after the core has left reset. The core leaves reset at the
+second rising ``clk`` edge after ``rst_n`` rises, so while ``clk`` is stopped
+the core stays in reset and the flag stays set. The transfer logic reads the
+flag through a two-stage synchronizer, except in scan mode, where the flag
+follows ``rst_n`` and the synchronizer is bypassed. While the transfer logic
+sees the flag set, the bridge ends every transfer with ``apb_pslverr`` high,
+also while it waits for an earlier acknowledge to fall. A transfer whose setup
+phase ends before the flag is seen can be passed to the core, and is then
+ended with ``apb_pslverr`` high once the flag is seen. After its reset the
+core ignores a request until it has seen the request line low.
+
+The bench takes the second rising ``clk`` edge with ``rst_n`` high as the edge
+at which the core leaves reset, both for the first transfer after a core reset
+and for the flag's counts below.
+
+The sign-off runs judge the bridge from its ports alone. The flag itself is
+measured by the bridge probe, described below, and the rule that ``request``
+is high at a rising ``pclk`` edge only while the bridge is in ``REQUEST`` is an
+assertion of the RTL (``APB request held outside a transfer``).
+
+The bridge probe
+----------------
+
+``tb/dsc_bridge_probe.sv`` holds the module ``dsc_bridge_probe`` and binds it
+into every instance of ``dsc_apb_bridge``. It is not part of the sign-off
+bench. To use it, add the file after ``tb/dsc_tb.sv`` and give ``+probe``.
+With ``+probe`` the bench fails unless the probe is bound, and it checks the
+flag as the transfer logic reads it (``core_reset``) from the changes that the
+probe reports. Without ``+probe`` the bench neither measures nor reports the
+flag's edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Flag seen at ``pclk`` edge
+     - Accepted
+   * - ``rst_n`` falls, flag set
+     - 2 after the fall
+     - 2 or 3
+   * - Core leaves reset, flag clear
+     - 4 after the core left reset
+     - 4 or 5
+
+The counts are measured after each step of the ``bridge_reset`` script, and
+the RTL gives the middle column in every measurement. A count is not judged
+when the fall of ``rst_n`` or the edge at which the core leaves reset comes in
+the time step of a ``pclk`` edge.
+
+The probe also checks that the flag changes only in the time step of a rising
+``pclk`` edge. The check is off while ``scan_mode`` is high and in the time
+step in which ``scan_mode`` changes. It fails on a bridge whose transfer logic
+reads the flag as ``rst_n`` sets it, because a core reset then changes the
+flag between ``pclk`` edges.
+
+With ``+split_request`` the probe splits the bridge's request from its state.
+After each core reset that falls in a setup phase less than 10 ps before the
+``pclk`` edge that ends it, the probe forces ``request`` high just after the
+edge at which the bridge answers the caught transfer, and releases the force
+at once, so the flop keeps the value.
+
+Two make targets run the ``core_reset`` run with ``+then=bridge_reset`` on the
+RTL with the probe and ``+probe``, at the core period of the grade. Each
+writes its file list and log under the own checks' folder (``CHECKS_DIR``),
+and the continuous integration runs both after the functional sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Passes when
+   * - ``make bridge-probe``
+     - the simulator exits with status 0, the last line is ``BENCH PASS``,
+       and the bench reports at least one measured edge of the flag. It
+       shows the counts above and a flag that never changes between
+       ``pclk`` edges.
+   * - ``make bridge-probe-bad``
+     - the run with ``+split_request`` forced the request at least once,
+       ends with ``BENCH FAIL`` and prints ``APB request held outside a
+       transfer``. It shows that the RTL's assertion catches a request that
+       the bridge does not own, and that the transfers after it do not end
+       within 100 ``pclk`` cycles.
+
 Runs
 ----
 
 ``design.json`` lists the twelve runs below, and the sign-off command runs
-each of them once. The runs ``halt_errors``, ``halt_meetings`` and
-``halt_reset`` and the checks of ``HALT_ON_ERROR`` came with release 1.2. The
-bench reads its cases from ``tests/cases``, or from the folder given with
-``+cases=FOLDER``.
+each of them once. The third runs the ``core_reset`` script and then the
+``bridge_reset`` script (``+test=core_reset +then=bridge_reset``), and the
+sign-off command names it ``test=core_reset,then=bridge_reset``. The runs
+``halt_errors``, ``halt_meetings`` and ``halt_reset`` and the checks of
+``HALT_ON_ERROR`` came with release 1.2. The bench reads its cases from
+``tests/cases``, or from the folder given with ``+cases=FOLDER``.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +405,21 @@ bench reads its cases from ``tests/cases``, or from the folder given with
      - core reset during a halt (runs lost, ``CTRL`` with ``HALT_ON_ERROR`` and
        ``EXPOSE`` reset, no sequence active), the first write after the
        release ending with ``apb_pslverr`` or performed
+   * - ``bridge_reset``, after ``core_reset``
+     - ``clk`` stopped, both resets low and released and a write and a read
+       before ``clk`` starts again, as at a power-up with a late ``clk``;
+       ``rst_n`` released 1, 7, 20 and 1 ns after ``clk`` stops low, having
+       fallen before or after the stop, with a write and a read five ``pclk``
+       cycles after the release and ``clk`` started again five cycles after
+       the write; ``clk`` stopped at the edge that ends a write, so that the
+       core keeps its acknowledge, then ``rst_n`` low and a read; ``rst_n``
+       falling 1, 3, 5 and 7 ps before the edge that ends the setup phase of
+       a write or a read; then a short sequence
+     - every transfer ending within 100 ``pclk`` cycles, with ``apb_pslverr``
+       and no effect while the core is held in reset, also while the bridge
+       waits for an acknowledge to fall; ``RUN_COUNT`` read, written and read
+       back five cycles after the core left reset; with the bridge probe, the
+       edge counts of the core-reset flag
 
 Limits of the bench
 -------------------
@@ -321,6 +447,24 @@ no test can make them happen on purpose:
 - The core's first cycle out of reset in scan mode. No port shows it within
   the two cycles that the synchronizer would add, so the core side of the
   bypass is checked only through the registers and the bridge's flag.
+- A power-up from unknown registers. The power-up step of the
+  ``bridge_reset`` script stops ``clk`` after the ``core_reset`` script, so
+  the core keeps a low acknowledge while ``clk`` is stopped, and the
+  transfers before ``clk`` starts meet the bridge in ``IDLE``. The bridge
+  waits for an acknowledge to fall with the flag set in the step that stops
+  ``clk`` at the end of a write.
+- The timing of the core-reset flag in the sign-off runs. A bridge whose
+  transfer logic reads the flag without its synchronizer passes every
+  sign-off run, since the simulation has no metastability and no path delay
+  to split the flops. Only the bridge probe measures the flag, on the RTL
+  alone, because a netlist has no bridge module to bind it into.
+
+Every release of ``rst_n`` with ``clk`` running comes 40 ns or more after its
+fall, longer than the three ``pclk`` cycles that the *Interface of the
+die-shift compensator* asks for under *Core reset alone*. A shorter pulse can
+let the core leave reset before the bridge sees the flag, and no run drives
+one. The releases with ``clk`` stopped come 0.5 to 69 ns after the fall,
+because the core cannot leave reset before ``clk`` runs.
 
 Mutations that no output can show
 ---------------------------------

@@ -48,9 +48,17 @@ OP_SCAN_RESET = 0x15
 OP_CALIBRATE = 0x16
 OP_MEETING = 0x17
 OP_MEETINGS_DONE = 0x18
+OP_POWER_UP = 0x19
+OP_STOPPED_RELEASE = 0x1A
+OP_HELD_ACKNOWLEDGE = 0x1B
+OP_SETUP_EDGE_RESET = 0x1C
 
 # Core reset modes of OP_CORE_RESET
 RESET_IN_HALT = 3
+
+# Core reset modes of OP_STOPPED_RELEASE
+FALL_THEN_STOP = 0    # rst_n falls with clk running, then clk stops
+STOP_THEN_FALL = 1    # clk stops, then rst_n falls
 
 # Meetings of a register write and a halting error, as the bench places them
 MEETING_CTRL = 1      # CTRL write, error on a run with no sequence active
@@ -200,8 +208,8 @@ class Scenario:
     def note(self, text):
         self.op(OP_NOTE, *ascii_words(text))
 
-    def limit(self, microseconds):
-        self.op(OP_LIMIT, b=microseconds)
+    def limit(self, microseconds, access_cycles=0):
+        self.op(OP_LIMIT, b=microseconds, c=access_cycles)
 
     def apb_write(self, address, data):
         self.op(OP_APB_WRITE, b=address, c=data)
@@ -1931,6 +1939,64 @@ def halt_reset(s):
     s.end()
 
 
+def core_reset_model(s):
+    """The core's registers and sequence after a core reset."""
+    s.sequencer.reset()
+    s.control.reset()
+    s.new_sequence()
+
+
+def bridge_reset(s):
+    s.limit(30, access_cycles=100)
+
+    # Both resets with clk stopped, so that the script starts from reset after another
+    s.op(OP_POWER_UP, c=0xB0070001, d=0x00000101)
+    s.note("power-up done")
+    s.apb_read(CTRL, 0)
+    s.read_counters()
+    s.read_status()
+
+    # Core reset released with clk stopped, the write after it held off with pslverr
+    for k, (mode, delay) in enumerate(((FALL_THEN_STOP, 1), (STOP_THEN_FALL, 7), (FALL_THEN_STOP, 20),
+                                       (STOP_THEN_FALL, 1))):
+        s.note(f"clk stopped {k}")
+        s.apb_write(CTRL, m.CTRL_IRQ_EN)
+        s.op(OP_STOPPED_RELEASE, a=mode | (delay << 8), c=0xDEAD0000 + k, d=0x00000200 + k)
+        core_reset_model(s)
+        s.apb_read(CTRL, 0)
+        s.read_counters()
+
+    # Core reset with clk stopped while the bridge waits for an acknowledge to fall
+    s.note("ack held")
+    s.op(OP_HELD_ACKNOWLEDGE, c=0x00000311, d=0x00000322)
+    core_reset_model(s)
+    s.read_counters()
+
+    # rst_n a few ps before the pclk edge that ends a setup phase
+    for k, (mode, early) in enumerate(((1, 3), (2, 1), (1, 7), (2, 5))):
+        s.note(f"setup edge {k}")
+        s.op(OP_SETUP_EDGE_RESET, a=mode | (early << 8), b=RUN_COUNT, c=0x56780000 + k, d=0x00000400 + k)
+        core_reset_model(s)
+        s.apb_read(CTRL, 0)
+        s.read_counters()
+    s.read_status()
+
+    # A short sequence once the core runs
+    s.note("new sequence")
+    s.load_table(reset_table(s, 90, 40))
+    s.expose(True)
+    s.new_sequence()
+    s.start(m.Announcement(90, 40, [5, 9, 13, 13]))
+    s.add_tile(90, 40, s.salt)
+    tile_commands(s, 0, random_cells(s.rng, 40), m.Announcement(91, 40, [9, 5, 13, 13]))
+    s.go()
+    s.src_go()
+    s.finish_sequence()
+    s.read_status()
+    s.read_counters()
+    s.end()
+
+
 RUNS = {
     "workload": (workload, 11),
     "idle": (idle, 12),
@@ -1944,6 +2010,7 @@ RUNS = {
     "halt_errors": (halt_errors, 20),
     "halt_meetings": (halt_meetings, 21),
     "halt_reset": (halt_reset, 22),
+    "bridge_reset": (bridge_reset, 23),
 }
 
 README = """\
@@ -1956,8 +2023,8 @@ reference model ``model/dsc_model.py``. Do not edit them. Run
 ``python3 model/gen_cases.py --check`` to confirm that the committed files match
 the generator.
 
-Each run of the testbench has a folder named after its ``+test`` argument,
-with four files that the bench reads with ``$readmemh``:
+Each script has a folder, named after the ``+test`` or ``+then`` argument
+that selects it, with four files that the bench reads with ``$readmemh``:
 
 .. list-table::
    :header-rows: 1

@@ -32,6 +32,8 @@ mkdir -p "$ci_dir"
 
 step cases python3 model/gen_cases.py --check
 step function signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff-function" -j "$jobs"
+step bridge-probe make CHECKS_DIR="$ci_dir/checks" bridge-probe
+step bridge-probe-bad make CHECKS_DIR="$ci_dir/checks" bridge-probe-bad
 
 # Each configuration from synthesis through placement, with its checks. The portrait layout takes
 # the 1.0 GHz grade's netlist from that grade's build folder.

@@ -56,11 +56,20 @@
     .scan_out     (scan_out)
   );
 
+  // Clock control
+  // Clearing clk_running stops clk low after its current high phase. Once it is set again, clk
+  // rises half a period later.
+  bit clk_running = 1'b1;
+
   // Start free-running clocks, the first pclk edge rising at pclk_start
   task automatic start_clocks(input real clk_period, input real pclk_period, input real pclk_start);
     fork
       forever begin
         #(clk_period / 2.0);
+        if (!clk && !clk_running) begin
+          wait (clk_running);
+          #(clk_period / 2.0);
+        end
         clk = ~clk;
       end
       begin

@@ -39,9 +39,19 @@ module dsc_tb;
   localparam logic [7:0] OP_CALIBRATE = 8'h16;
   localparam logic [7:0] OP_MEETING = 8'h17;
   localparam logic [7:0] OP_MEETINGS_DONE = 8'h18;
+  localparam logic [7:0] OP_POWER_UP = 8'h19;
+  localparam logic [7:0] OP_STOPPED_RELEASE = 8'h1A;
+  localparam logic [7:0] OP_HELD_ACKNOWLEDGE = 8'h1B;
+  localparam logic [7:0] OP_SETUP_EDGE_RESET = 8'h1C;
 
   // Core reset step modes
   localparam int RESET_IN_HALT = 3;
+
+  // Core-reset flag of the bridge, in pclk edges as its transfer logic reads it
+  localparam int FLAG_SET_MIN = 2;
+  localparam int FLAG_SET_MAX = 3;
+  localparam int FLAG_CLEAR_MIN = 4;
+  localparam int FLAG_CLEAR_MAX = 5;
 
   // Meetings of a register write and a halting error
   localparam int MEETING_CTRL = 1;
@@ -102,6 +112,7 @@ module dsc_tb;
   logic [127:0] held_pixels = '0;
   bit held_known = 1'b0;
   int access_edges = 0;
+  int access_limit = 200;
 
   // Register and sequence state as the bench expects it
   int expose_state = 0;
@@ -154,6 +165,25 @@ module dsc_tb;
   int cmd_accepts = 0;
   int src_accepts = 0;
   realtime apb_end_time = -1.0;
+
+  // Script given with +then to follow the first
+  string next_name = "";
+  longint script_start_ns = 0;
+
+  // Core-reset flag of the bridge, which a bound probe reports with +probe
+  bit probe = 1'b0;
+  bit probe_bound = 1'b0;
+  int pclk_edges = 0;
+  realtime pclk_edge_time = -1.0;
+  int flag_set_edge = -1;
+  int flag_clear_edge = -1;
+  int reset_fall_edge = -1;
+  realtime reset_fall_time = -1.0;
+  bit reset_fall_near = 1'b0;
+  int core_edges = 0;
+  int core_left_edge = -1;
+  realtime core_left_time = -1.0;
+  bit core_left_near = 1'b0;
 
   // Clocks
   initial begin
@@ -275,6 +305,42 @@ module dsc_tb;
       end
     end
   end
+
+  // Count pclk edges, and note the edges at which rst_n falls and the core leaves reset
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_edge_time = $realtime;
+    if ($realtime == reset_fall_time) reset_fall_near = 1'b1;
+    if ($realtime == core_left_time) core_left_near = 1'b1;
+  end
+
+  always @(negedge rst_n) begin
+    reset_fall_edge = pclk_edges;
+    reset_fall_time = $realtime;
+    reset_fall_near = ($realtime == pclk_edge_time);
+    core_edges = 0;
+    core_left_edge = -1;
+  end
+
+  // Take the second clk edge with rst_n high as the one at which the core leaves reset
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_edges = 0;
+    end else if (core_edges < 2) begin
+      core_edges++;
+      if (core_edges == 2) begin
+        core_left_edge = pclk_edges;
+        core_left_time = $realtime;
+        core_left_near = ($realtime == pclk_edge_time);
+      end
+    end
+  end
+
+  // Record each change of the flag that the bridge probe reports
+  function automatic void bridge_flag_changed(input logic value);
+    if (value === 1'b1) flag_set_edge = pclk_edges;
+    if (value === 1'b0) flag_clear_edge = pclk_edges;
+  endfunction
 
   // Expected output of one command against what left the east port
   task automatic check_output(input int index, input int accepted);
@@ -591,7 +657,7 @@ module dsc_tb;
         end
         if (apb_pready !== 1'b0) fail("apb_pready unknown");
         waited++;
-        if (waited > 200) begin
+        if (waited > access_limit) begin
           fail($sformatf("APB transfer to %h never ended", address));
           break;
         end
@@ -743,7 +809,13 @@ module dsc_tb;
         end
       join
       if (ended_early) fail("the APB transfer ended before the core reset could catch it");
-      if (!slverr) fail($sformatf("APB transfer to %h caught by the core reset ended without pslverr", address));
+
+      // An answer that reached the bridge before it saw the flag ends the transfer without pslverr
+      if (!slverr && pclk_edges - reset_fall_edge > FLAG_SET_MAX + 1) begin
+        fail($sformatf("APB transfer to %h caught by the core reset ended without pslverr", address));
+      end else if (!slverr) begin
+        $display("  transfer caught by the core reset answered before the flag was seen");
+      end
 
       // Transfer started during the reset
       apb_align();
@@ -764,6 +836,9 @@ module dsc_tb;
     if (aborted) fail("APB write after the core reset aborted");
     if (!slverr) run_count = post_data;
     $display("  first write after the core reset %s", slverr ? "ended with pslverr" : "was performed");
+
+    // Start the next transfer five pclk cycles or more after the core has left reset
+    wait_core_running();
   endtask
 
   // APB reset in mid-transfer while the core keeps running. After a caught write the first
@@ -895,6 +970,268 @@ module dsc_tb;
     $display("  scan_mode cleared and both resets released at %0t ps", $realtime);
     repeat (4) @(posedge pclk);
     #0.1;
+  endtask
+
+  // Stop clk low after a rising edge
+  task automatic stop_clk();
+    @(posedge clk);
+    #(clk_period * 0.2);
+    clk_running = 1'b0;
+    @(negedge clk);
+    $display("  clk stopped at %0t ps", $realtime);
+  endtask
+
+  // Start clk again at least five pclk cycles after a given time, well away from the pclk edges
+  task automatic restart_clk(input realtime after);
+    while ($realtime < after + 5.0 * PCLK_PERIOD) @(posedge pclk);
+    #2.3;
+    clk_running = 1'b1;
+    $display("  clk started again at %0t ps", $realtime);
+  endtask
+
+  // Check a transfer made while the core is held in reset, which must end with pslverr
+  task automatic expect_caught(input string what, input bit slverr, input bit aborted);
+    if (aborted) begin
+      fail($sformatf("%s aborted", what));
+    end else if (access_edges > access_limit) begin
+      // Reported by the APB master already
+    end else if (!slverr) begin
+      fail($sformatf("%s ended without pslverr while the core was held in reset", what));
+    end else begin
+      $display("  %s ended with pslverr after %0d pclk cycles", what, access_edges + 1);
+    end
+  endtask
+
+  // Wait until five whole pclk cycles have passed since the core left reset, then start just after an edge
+  task automatic wait_core_running();
+    int waited;
+    waited = 0;
+    while (core_left_edge < 0 && waited < 1000) begin
+      @(posedge pclk);
+      waited++;
+    end
+    if (core_left_edge < 0) begin
+      fail("the core did not leave reset");
+      return;
+    end
+    while (pclk_edges < core_left_edge + 6) @(posedge pclk);
+    #0.1;
+  endtask
+
+  // Measure the flag that the transfer logic reads, from the fall of rst_n and from the core leaving reset
+  task automatic check_flag_edges(input string what);
+    int set_count;
+    int clear_count;
+    if (!probe || !probe_bound) return;
+    set_count = flag_set_edge - reset_fall_edge;
+    if (reset_fall_near) begin
+      $display("  %s: rst_n fell at a pclk edge, flag set not judged", what);
+    end else begin
+      $display("  %s: flag seen set at pclk edge %0d after rst_n fell", what, set_count);
+      if (set_count < FLAG_SET_MIN || set_count > FLAG_SET_MAX) begin
+        fail($sformatf("%s: flag seen set at pclk edge %0d after rst_n fell, expected %0d to %0d", what, set_count,
+                       FLAG_SET_MIN, FLAG_SET_MAX));
+      end
+    end
+    clear_count = flag_clear_edge - core_left_edge;
+    if (core_left_near) begin
+      $display("  %s: the core left reset at a pclk edge, flag release not judged", what);
+    end else begin
+      $display("  %s: flag seen clear at pclk edge %0d after the core left reset", what, clear_count);
+      if (clear_count < FLAG_CLEAR_MIN || clear_count > FLAG_CLEAR_MAX) begin
+        fail($sformatf("%s: flag seen clear at pclk edge %0d after the core left reset, expected %0d to %0d", what,
+                       clear_count, FLAG_CLEAR_MIN, FLAG_CLEAR_MAX));
+      end
+    end
+  endtask
+
+  // Once the core runs, RUN_COUNT holds its reset value and takes a write; then judge the flag
+  task automatic check_after_reset(input string what, input logic [31:0] post);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    wait_core_running();
+    apb_transfer(1'b0, RUN_COUNT, '0, rdata, slverr, aborted);
+    if (slverr || aborted) begin
+      fail($sformatf("%s: read five pclk cycles after the core left reset was not performed", what));
+    end else if (rdata !== run_count) begin
+      fail($sformatf("%s: RUN_COUNT read %h once the core ran, expected %h", what, rdata, run_count));
+    end
+    apb_write(RUN_COUNT, post);
+    apb_check(RUN_COUNT, post, 32'hFFFFFFFF);
+    check_flag_edges(what);
+  endtask
+
+  // Power-up with clk stopped: both resets low and released, transfers before clk starts, then clk
+  task automatic power_up_step(input logic [31:0] data, input logic [31:0] post);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    realtime start;
+
+    // Stop clk, then drop both resets, as at a power-up whose clk starts late
+    apb_align();
+    stop_clk();
+    #0.5;
+    presetn = 1'b0;
+    rst_n = 1'b0;
+    $display("  both resets low at %0t ps with clk stopped", $realtime);
+
+    // Check the outputs with both resets low
+    repeat (2) @(posedge pclk);
+    #0.1;
+    if (cmd_ready !== 1'b0 || src_ready !== 1'b0) begin
+      fail($sformatf("ready outputs not low at power-up with rst_n low (cmd_ready %b, src_ready %b)", cmd_ready,
+                     src_ready));
+    end
+    if (apb_pready !== 1'b0 || sts_irq !== 1'b0 || sts_active !== 1'b0) begin
+      fail("apb_pready or the status outputs not low at power-up with presetn low");
+    end
+
+    // Release presetn, then rst_n, with clk stopped
+    #1.3;
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    #2.4;
+    rst_n = 1'b1;
+    $display("  both resets released at %0t ps with clk stopped", $realtime);
+
+    // Write in the first pclk cycle after the release, then read, before clk starts
+    @(posedge pclk);
+    #0.1;
+    start = $realtime;
+    apb_transfer(1'b1, RUN_COUNT, data, rdata, slverr, aborted);
+    expect_caught("write before clk starts", slverr, aborted);
+    apb_align();
+    apb_transfer(1'b0, RUN_COUNT, '0, rdata, slverr, aborted);
+    expect_caught("read before clk starts", slverr, aborted);
+    restart_clk(start);
+    check_after_reset("power-up", post);
+  endtask
+
+  // Core reset released with clk stopped, and transfers before clk runs again
+  task automatic stopped_release_step(input int mode, input int delay, input logic [31:0] data,
+                                      input logic [31:0] post);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    realtime stopped;
+    realtime start;
+    if (mode == 0) begin
+      // Drop rst_n with clk running, then stop clk
+      @(posedge clk);
+      #(clk_period * 0.7);
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      stop_clk();
+      stopped = $realtime;
+    end else begin
+      // Stop clk, then drop rst_n
+      stop_clk();
+      stopped = $realtime;
+      #0.5;
+      rst_n = 1'b0;
+    end
+
+    // Release rst_n with clk still stopped
+    #(stopped + delay - $realtime);
+    rst_n = 1'b1;
+    $display("  rst_n released at %0t ps, %0d ns after clk stopped", $realtime, delay);
+
+    // Write and read five pclk cycles after the release, with the core still held in reset
+    repeat (6) @(posedge pclk);
+    #0.1;
+    start = $realtime;
+    apb_transfer(1'b1, RUN_COUNT, data, rdata, slverr, aborted);
+    expect_caught("write with clk stopped", slverr, aborted);
+    apb_align();
+    apb_transfer(1'b0, RUN_COUNT, '0, rdata, slverr, aborted);
+    expect_caught("read with clk stopped", slverr, aborted);
+    restart_clk(start);
+    check_after_reset(mode == 0 ? "release with clk stopped" : "reset and release with clk stopped", post);
+  endtask
+
+  // Core reset with clk stopped while the bridge waits for the acknowledge of a finished write to fall
+  task automatic held_acknowledge_step(input logic [31:0] data, input logic [31:0] post);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+
+    // Stop clk at the pclk edge that ends a write, before the core can see the request fall
+    apb_align();
+    fork
+      apb_transfer(1'b1, RUN_COUNT, data, rdata, slverr, aborted);
+      begin
+        @(posedge apb_pready or negedge apb_psel);
+        clk_running = 1'b0;
+      end
+    join
+    if (slverr || aborted) begin
+      fail("write before clk stopped was not performed");
+    end else begin
+      track_write(RUN_COUNT, data);
+    end
+    $display("  clk stopped at the end of a write, at %0t ps", $realtime);
+
+    // Drop rst_n and start a transfer, which must end while clk is stopped
+    repeat (3) @(posedge pclk);
+    #3.7;
+    rst_n = 1'b0;
+    apb_align();
+    apb_transfer(1'b0, RUN_COUNT, '0, rdata, slverr, aborted);
+    expect_caught("read with the acknowledge held", slverr, aborted);
+
+    // Release rst_n, then start clk
+    repeat (3) @(posedge pclk);
+    #2.4;
+    rst_n = 1'b1;
+    restart_clk($realtime);
+    check_after_reset("reset with the acknowledge held", post);
+  endtask
+
+  // Core reset a few ps before the pclk edge that ends the setup phase of a transfer
+  task automatic setup_edge_step(input int mode, input int early, input logic [11:0] address,
+                                 input logic [31:0] data, input logic [31:0] post);
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    realtime previous;
+    realtime last;
+    realtime setup_end;
+    realtime fall;
+    string what;
+    what = $sformatf("%s caught %0d ps before its setup edge", mode == 1 ? "write" : "read", early);
+
+    // Predict the edge that ends the setup phase from the last two
+    apb_align();
+    @(posedge pclk);
+    previous = $realtime;
+    @(posedge pclk);
+    last = $realtime;
+    #0.1;
+    setup_end = last + (last - previous);
+
+    fork
+      apb_transfer(mode == 1, address, data, rdata, slverr, aborted);
+      begin
+        #(setup_end - $realtime - 0.001 * early);
+        rst_n = 1'b0;
+        fall = $realtime;
+        @(posedge pclk);
+        if (int'(($realtime - fall) * 1000.0) != early || $realtime - setup_end > 0.0005
+            || setup_end - $realtime > 0.0005) begin
+          fail($sformatf("%s: rst_n fell at %0t ps, not %0d ps before the setup edge", what, fall, early));
+        end
+      end
+    join
+    expect_caught(what, slverr, aborted);
+
+    // Release rst_n a few pclk edges later, away from the clk edges
+    repeat (4) @(posedge pclk);
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    check_after_reset(what, post);
   endtask
 
   // Time a CTRL write that clears EXPOSE: cmd_ready is last high at the edge at which it lands
@@ -1182,65 +1519,59 @@ module dsc_tb;
     end
   endtask
 
-  // Script interpreter
-  initial begin
-    logic [127:0] step;
-    logic [7:0] op;
-    logic [23:0] a;
-    logic [31:0] b;
-    logic [31:0] c;
-    logic [31:0] d;
-
+  // Read the four case files of one script, and stop the run if its script does not start with a time limit
+  task automatic read_cases(input string name);
     for (int k = 0; k < MAX_STEPS; k++) script[k] = '0;
     for (int k = 0; k < MAX_COMMANDS; k++) commands[k] = '0;
     for (int k = 0; k < MAX_TILES; k++) tiles[k] = '0;
     for (int k = 0; k < MAX_ALTERNATIVES; k++) alternatives[k] = '0;
     for (int g = 0; g < 256; g++) group_mask[g] = 32'hFF;
     for (int k = 0; k < MAX_COMMANDS; k++) accept_edge[k] = -1;
-    for (int k = 0; k < 1024; k++) ready_log[k] = 1'b0;
-    for (int k = 0; k < MAX_LABELS; k++) begin
-      meeting_exact[k] = 0;
-      meeting_tries[k] = 0;
-    end
-    pending_index.delete();
-    pending_edge.delete();
-    clear_sequence();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("ERROR: no +test=NAME given");
-      $display("BENCH FAIL");
-      stopping = 1'b1;
-      $finish;
-      forever @(negedge clk);
-    end
-
-    // Read the cases from +cases=FOLDER when a patched copy of the sources runs from the project's root
-    if (!$value$plusargs("cases=%s", case_folder)) begin
-      case_folder = "tests/cases";
-    end
-    $readmemh({case_folder, "/", test_name, "/script.hex"}, script);
-    $readmemh({case_folder, "/", test_name, "/commands.hex"}, commands);
-    $readmemh({case_folder, "/", test_name, "/tiles.hex"}, tiles);
-    $readmemh({case_folder, "/", test_name, "/alternatives.hex"}, alternatives);
+    $readmemh({case_folder, "/", name, "/script.hex"}, script);
+    $readmemh({case_folder, "/", name, "/commands.hex"}, commands);
+    $readmemh({case_folder, "/", name, "/tiles.hex"}, tiles);
+    $readmemh({case_folder, "/", name, "/alternatives.hex"}, alternatives);
     if (script[0][127:120] != OP_LIMIT) begin
-      $display("ERROR: %s/%s/script.hex is missing or does not start with a time limit", case_folder, test_name);
+      $display("ERROR: %s/%s/script.hex is missing or does not start with a time limit", case_folder, name);
       $display("BENCH FAIL");
       stopping = 1'b1;
       $finish;
       forever @(negedge clk);
     end
+  endtask
 
-    // Both resets from time 0
-    repeat (20) @(posedge clk);
-    repeat (3) @(posedge pclk);
-    #1.3;
-    presetn = 1'b1;
-    #0.4;
-    rst_n = 1'b1;
-    repeat (4) @(posedge pclk);
-    judging = 1'b1;
-    @(negedge clk);
-    $display("run %s, clk period %0.3f ns, pclk period %0.3f ns", test_name, clk_period, PCLK_PERIOD);
+  // Start the script given with +then once every run of the first one has left
+  // Its first step resets both sides, so the streams start again from command and beat 0.
+  task automatic start_next_script();
+    wait_until("the last output before the next script", 0, 2);
+    repeat (20) @(negedge clk);
+    if (cmd_position != cmd_limit || src_position != src_limit) begin
+      fail($sformatf("%s ended with commands or beats not taken (command %0d of %0d, beat %0d of %0d)", test_name,
+                     cmd_position, cmd_limit, src_position, src_limit));
+    end
+    read_cases(next_name);
+    if (script[1][127:120] != OP_POWER_UP) begin
+      fail($sformatf("%s/%s/script.hex does not open with a power-up step", case_folder, next_name));
+      finish_run();
+    end
+    cmd_position = 0;
+    cmd_limit = 0;
+    cmd_gap_count = 0;
+    src_position = 0;
+    src_limit = 0;
+    script_start_ns = $time;
+    $display("script %s from %0t ps", next_name, $realtime);
+    next_name = "";
+  endtask
 
+  // Run one script up to its end step
+  task automatic run_script();
+    logic [127:0] step;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
     for (int pc = 0; pc < MAX_STEPS; pc++) begin
       step = script[pc];
       op = step[127:120];
@@ -1251,7 +1582,7 @@ module dsc_tb;
       case (op)
         OP_END: begin
           if (!stopping) $display("step %0d: end of script at %0t ps", pc, $realtime);
-          finish_run();
+          return;
         end
         OP_APB_WRITE: apb_write(b[11:0], c);
         OP_APB_READ: apb_check(b[11:0], c, d);
@@ -1302,7 +1633,17 @@ module dsc_tb;
                                  int'(b[31:16]), c, d);
         OP_MEETINGS_DONE: meetings_done(b);
         OP_WAIT_READY: wait_until("cmd_ready", 0, 3);
-        OP_LIMIT: watchdog_ns = longint'(b) * 1000;
+        OP_LIMIT: begin
+          watchdog_ns = script_start_ns + longint'(b) * 1000;
+          if (c != 0) access_limit = int'(c);
+        end
+        OP_POWER_UP: begin
+          if (pc == 1) power_up_step(c, d);
+          else fail("power-up step not right after the time limit");
+        end
+        OP_STOPPED_RELEASE: stopped_release_step(int'(a[3:0]), int'(a[15:8]), c, d);
+        OP_HELD_ACKNOWLEDGE: held_acknowledge_step(c, d);
+        OP_SETUP_EDGE_RESET: setup_edge_step(int'(a[3:0]), int'(a[15:8]), b[11:0], c, d);
         OP_NOTE: if (!stopping) $display("step %0d at %0t ps: %s", pc, $realtime, step_text(step));
         default: begin
           fail($sformatf("unknown script step %h", op));
@@ -1311,6 +1652,56 @@ module dsc_tb;
       endcase
     end
     fail("script has no end");
+    finish_run();
+  endtask
+
+  // Script interpreter
+  initial begin
+    for (int k = 0; k < 1024; k++) ready_log[k] = 1'b0;
+    for (int k = 0; k < MAX_LABELS; k++) begin
+      meeting_exact[k] = 0;
+      meeting_tries[k] = 0;
+    end
+    pending_index.delete();
+    pending_edge.delete();
+    clear_sequence();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      $display("BENCH FAIL");
+      stopping = 1'b1;
+      $finish;
+      forever @(negedge clk);
+    end
+    if (!$value$plusargs("then=%s", next_name)) next_name = "";
+    probe = $test$plusargs("probe");
+
+    // Read the cases from +cases=FOLDER when a patched copy of the sources runs from the project's root
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    read_cases(test_name);
+
+    // Both resets from time 0
+    repeat (20) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    judging = 1'b1;
+    @(negedge clk);
+    $display("run %s%s, clk period %0.3f ns, pclk period %0.3f ns", test_name,
+             (next_name == "") ? "" : {" then ", next_name}, clk_period, PCLK_PERIOD);
+    if (probe && !probe_bound) begin
+      fail("+probe given, but no bridge probe is bound, so the core-reset flag cannot be measured");
+    end
+
+    run_script();
+    if (next_name != "") begin
+      start_next_script();
+      run_script();
+    end
     finish_run();
   end
 
