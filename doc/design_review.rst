@@ -412,3 +412,77 @@ Known weaknesses of release 2.1, not mended
 - The 1.2 GHz grade's sign-off configuration runs its power check only through
   make, which passes the period. A sign-off run by hand must pass the grade
   table's period with ``-D core_period_ns``.
+
+Release 2.2 change
+------------------
+
+Release 2.2 mends the APB bridge's core-reset flag. K1 and K2 were found on
+the released RTL in simulation. K3 to K7 came from the work on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - ``rst_n`` released while ``clk`` is stopped: the flag, which ``rst_n`` cleared directly, dropped on ``pclk`` alone, the next transfer raised a request that the core, still in reset, never answered, and ``apb_pready`` stayed low until ``presetn``. The same happened at power-up with a late ``clk``.
+     - high
+     - The core's synchronized reset, not ``rst_n``, clears the flag's two stages, so the flag stays set until the core has left reset.
+     - ``core_reset`` run, steps for the release with ``clk`` stopped and for the power-up with a late ``clk``; both hang on the release 2.1 bridge
+   * - K2
+     - ``rst_n`` falling just before the ``pclk`` edge that ends a setup phase: the asynchronously set flag went straight into the state, request and answer flops, which could resolve it differently and leave ``request`` high with no transfer in flight, so that the core never answered again.
+     - high
+     - The transfer logic reads the flag only through a two-stage synchronizer on ``pclk``, bypassed in scan mode. An assertion in the bridge holds ``request`` to the state that waits for the answer.
+     - ``make bridge-probe``: the flag that the transfer logic reads changes only at ``pclk`` edges, which fails on the release 2.1 bridge; ``make bridge-probe-bad``: a forced split fails on the assertion
+   * - K3
+     - With ``clk`` stopped while the core held its acknowledge, a core reset left the bridge waiting for that acknowledge to fall, and a transfer in that time got no answer.
+     - medium
+     - While the bridge sees the flag set, it also ends a transfer with ``apb_pslverr`` high while it waits for an old acknowledge to fall.
+     - ``core_reset`` run, step for a reset while an acknowledge is held
+   * - K4
+     - The synchronized flag is seen two or three ``pclk`` edges after ``rst_n`` falls. A transfer that the core answered in that time ends without ``apb_pslverr``, and after a ``rst_n`` pulse shorter than three ``pclk`` cycles a transfer can take effect and still end with ``apb_pslverr`` high.
+     - low
+     - The interface states both. The integration notes ask for ``rst_n`` to be held low for at least three ``pclk`` cycles.
+     - ``core_reset`` run: a caught transfer may end without ``apb_pslverr`` only within that window. The short pulse was shown in a scratch simulation and has no standing test.
+   * - K5
+     - The new netlist left one M2 gcell edge of the 1.2 GHz grade's window one track over the adjusted capacity at the route stage.
+     - medium
+     - The 1.2 GHz grade keeps 15% of M2 for pin access, as the portrait outline did in release 2.1.
+     - The 1.2 GHz grade's route stage: no overflow, no router markers
+   * - K6
+     - Under the pin placer the new netlist moved the portrait outline's APB pins along the south edge, so the chip's release 2.1 abstract would no longer match. With the release 2.1 pins kept, one M2 gcell edge beside the center column in the middle band was one track over.
+     - medium
+     - The portrait floorplan takes every signal pin from the release 2.1 abstract, as the landscape one takes release 1.1's, and its route stage keeps 10% of M2 for pin access.
+     - ``rebuilt`` in the portrait sign-off (``views/tall/dsc.lef`` unchanged); the portrait route stage: no overflow, no router markers
+   * - K7
+     - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, spread over the run base, lanes, window, crossbar and the cones that placement repair rebuilt.
+     - high
+     - The 1.0 GHz grade is synthesized with a price on switching and leakage. The 1.2 GHz grade, whose cell count binds, keeps none.
+     - The 1.0 GHz grade's power-targets own check (18.992 mW in a trial from a clean clone)
+
+Known weaknesses of release 2.2, not mended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off bench judges the bridge from its ports, and a simulation has no
+  metastability, so a bridge that read the flag without its synchronizer
+  would pass all twelve runs. Only ``make bridge-probe`` shows it, on the RTL.
+- No run starts with ``clk`` stopped from time 0. The power-up step runs
+  after the ``core_reset`` script, from a known state, and stops ``clk``
+  before it drops both resets.
+- A ``rst_n`` pulse shorter than three ``pclk`` cycles, during which a
+  transfer takes effect and ends with ``apb_pslverr`` high, was shown in a
+  scratch simulation only. The interface states the case and the integration
+  notes ask for the longer pulse.
+- The ``core_reset`` run lets a caught transfer end without ``apb_pslverr``
+  when it completes in the first four ``pclk`` edges after ``rst_n`` falls,
+  a window that rests on the simulated timing of both synchronizers.
+- The 1.0 GHz grade's clock is still out of reach at synthesis, so its netlist
+  shifts with any change of the RTL. The price on power moved the full-load
+  figure under its target with some margin but does not make it stable.
+- The portrait route stage keeps 10% of M2 for pin access, the least of the
+  three configurations, and its tightest gcells stand beside the center
+  columns.
