@@ -60,11 +60,7 @@ if {[llength $core_clock] != 1 || abs([get_property [lindex $core_clock 0] perio
 }
 puts "Core clock: $core_period ps, grade $::env(DSC_GRADE)"
 
-# Price power at the 1.0 GHz grade, whose full-load power target binds. Without it the netlist's
-# threshold mix and full-load power moved by 2% with a change elsewhere in the RTL, because the clock is
-# out of reach at synthesis. The 1.2 GHz grade's cell count binds instead, and the price adds cells.
-set power_weight [expr {$::env(DSC_GRADE) eq "dsc" ? 1 : 0}]
-synthesize -power $power_weight -stages $build_dir/synth_stages
+synthesize -stages $build_dir/synth_stages
 report_results
 report_results > $build_dir/synth_results.txt
 report_cell_usage -flat > $build_dir/synth_cells.txt
