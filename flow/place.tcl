@@ -26,14 +26,8 @@ proc fence {name box patterns} {
 }
 source flow/fences_$outline.tcl
 
-# Place for timing with ideal clocks, at a density target that keeps the center column under half full.
-# The portrait outline also places for routing, since its routes between the middle band and the
-# center columns left gcell edges over at the route stage with the least share of M2 kept back.
-if {$outline eq "portrait"} {
-  global_placement -timing_driven -routability_driven -density $place_density
-} else {
-  global_placement -timing_driven -density $place_density
-}
+# Place for timing with ideal clocks, at a density target that keeps the center column under half full
+global_placement -timing_driven -density $place_density
 
 # Lift the fences once the cells are placed. Buffers that join no group are kept out of a fenced area,
 # and the clock tree then drove the center's registers from outside it, up to 150 ps late.
