@@ -461,8 +461,8 @@ the released RTL in simulation. K3 to K7 came from the work on the mend.
    * - K7
      - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, spread over the run base, lanes, window, crossbar and the cones that placement repair rebuilt.
      - high
-     - The 1.0 GHz grade is synthesized with a price on switching and leakage. The 1.2 GHz grade, whose cell count binds, keeps none.
-     - The 1.0 GHz grade's power-targets own check (18.992 mW in a trial from a clean clone)
+     - Not mended. A price on power at synthesis met the target at a weight of 1 (18.992 mW) but grew the crossbar until the center column's placed density reached 50.3%, over its bound of 50%. Weights of 0.3 and 0.5 kept the density (48.6%, 49.5%) but missed the target (19.602, 19.657 mW), and 0.7 broke the density (50.7%).
+     - The 1.0 GHz grade's power-targets own check fails, and ``make signoff`` with it
 
 Known weaknesses of release 2.2, not mended
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,9 +480,9 @@ Known weaknesses of release 2.2, not mended
 - The ``core_reset`` run lets a caught transfer end without ``apb_pslverr``
   when it completes in the first four ``pclk`` edges after ``rst_n`` falls,
   a window that rests on the simulated timing of both synchronizers.
-- The 1.0 GHz grade's clock is still out of reach at synthesis, so its netlist
-  shifts with any change of the RTL. The price on power moved the full-load
-  figure under its target with some margin but does not make it stable.
+- The 1.0 GHz grade's clock is out of reach at synthesis, so its netlist
+  shifts with any change of the RTL, and with it the full-load power, which
+  now misses its target (K7).
 - The portrait route stage keeps 10% of M2 for pin access, the least of the
   three configurations, and its tightest gcells stand beside the center
   columns.
