@@ -652,3 +652,63 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,614 / 7,617 / 8,049
      - ``release-2.1.rst``
+   * - trial-fast-m2-20
+     - 0fe9018
+     - 1.2 GHz grade of the mended bridge, route stage with 20% of M2 kept: stopped on 25 overflows at one gcell edge
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - ``signoff-run12.rst``
+   * - trial-tall-m2-15
+     - 4b11b88
+     - portrait layout with release 2.1's pins and 15% of M2 kept: route stage stopped on 25 overflows at one gcell edge
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - ``signoff-run12.rst``
+   * - trial-power-price
+     - f8e8c58
+     - 1.0 GHz grade synthesized with a price on power, weights 0.3 to 1, to the ECO stage: 18.992 mW at 1 with the center column at 50.3%; no weight met both
+     - +23.0
+     - 0
+     - +6.6
+     - 0
+     - -
+     - -
+     - ``signoff-run12.rst``
+   * - signoff-run12-dsc
+     - 03d4d27
+     - sign-off of release 2.2 at 1.0 GHz from a clean clone, PASS, record written; full-load power own check failed
+     - +21.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,667
+     - ``signoff-run12.rst``
+   * - signoff-run12-dsc_fast
+     - 03d4d27
+     - sign-off of release 2.2 at 1.2 GHz from a clean clone, OPEN (placed cells), record written
+     - +18.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,157
+     - ``signoff-run12.rst``
+   * - signoff-run12-dsc_tall
+     - 03d4d27
+     - sign-off of release 2.2 in the portrait outline from a clean clone, PASS, record written
+     - +22.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,628
+     - ``signoff-run12.rst``
