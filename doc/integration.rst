@@ -13,11 +13,53 @@ die-shift compensator*), and the budgets behind them in the specification
 (*Die-shift compensator specification*).
 
 The figures in the sections after the release notes come from the layout of
-release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.1,
-Release 2.0 and Release 1.3 do not give a later figure. They describe the
+release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.2,
+Release 2.1, Release 2.0 and Release 1.3 do not give a later figure. They describe the
 landscape outline of ``dsc`` and ``dsc_fast``; the section Release 2.1 gives
 what differs in the portrait outline of ``dsc_tall``. The outline, pins, supply straps and
 floorplan are the same in every release since 1.1.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the APB bridge's core-reset flag (section Resets). All
+three configurations are new layouts with the same abstracts, pins and
+supply, so a chip swaps the timing models, the integration constraints and
+the GDS of its configuration and keeps its floorplan. Hold ``rst_n`` low for
+at least three ``pclk`` cycles. The bridge holds two more scan flops on
+``pclk``, so chain 15 has 88 flops and ``pclk`` drives 92 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run 12)
+     - ``dsc``
+     - ``dsc_fast``
+     - ``dsc_tall``
+   * - Setup slack, func, SS
+     - +21.0 ps
+     - +18.0 ps
+     - +22.9 ps
+   * - Hold slack, func and shift, FF
+     - +6.3 ps
+     - +5.6 ps
+     - +6.2 ps
+   * - ``clk`` insertion delay at SS
+     - 237.6 ps
+     - 265.3 ps
+     - 248.3 ps
+   * - Port registers within the mean arrival, SS
+     - 9.5 ps
+     - 13.1 ps
+     - 16.3 ps
+   * - Placed cells, spares included
+     - 52,492
+     - 57,540
+     - 51,852
+   * - Static IR drop
+     - 1.45%
+     - 1.67%
+     - 1.45%
 
 Release 2.1
 -----------
@@ -464,35 +506,35 @@ driver taken out. The port budgets count from that mean.
      - Skew
      - Mean after the clock pin
    * - ``clk``, SS
-     - 7,018
-     - 242.8 ps
-     - 228.2 to 258.5 ps
-     - 30.3 ps
-     - 223.31 ps
+     - 7,023
+     - 237.5 ps
+     - 225.2 to 251.2 ps
+     - 26.0 ps
+     - 220.51 ps
    * - ``clk``, FF
-     - 7,018
-     - 149.5 ps
-     - 140.5 to 165.1 ps
-     - 24.6 ps
-     - 141.43 ps
+     - 7,023
+     - 146.8 ps
+     - 134.8 to 160.1 ps
+     - 25.3 ps
+     - 139.78 ps
    * - ``pclk``, SS
-     - 90
-     - 84.3 ps
-     - 78.9 to 86.5 ps
-     - 7.5 ps
-     - 78.72 ps
+     - 92
+     - 83.2 ps
+     - 77.8 to 85.5 ps
+     - 7.8 ps
+     - 78.01 ps
    * - ``pclk``, FF
-     - 90
-     - 50.6 ps
-     - 49.5 to 51.8 ps
-     - 2.3 ps
-     - 47.72 ps
+     - 92
+     - 50.0 ps
+     - 49.0 to 50.8 ps
+     - 1.8 ps
+     - 47.28 ps
 
 The register counts, insertion delays and skews come from the ECO stage report
-of the release layout, and the mean after the clock pin from the headers of
-the release timing models, whose log gives the driver's delay. Balance your
-tree to each copy's clock pins as to a sink whose own insertion delay is the
-last column.
+of the release 2.2 layout of ``dsc`` (sign-off run 12), and the mean after the
+clock pin from the headers of the release timing models, whose log gives the
+driver's delay. Balance your tree to each copy's clock pins as to a sink whose
+own insertion delay is the last column.
 
 Port budgets
 ------------
@@ -599,17 +641,18 @@ balanced within each clock.
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0, 2 to 4, 6 to 8, 10 to 12, 14
+   * - 0, 1, 3 to 6, 8 to 11, 13, 14
      - ``clk``
      - 468
-   * - 1, 5, 9, 13
+   * - 2, 7, 12
      - ``clk``
      - 467
    * - 15
      - ``pclk``
-     - 86
+     - 88
 
-The chain lengths come from the chain table of the release layout. Chain n
+The chain lengths come from the chain tables of the release 2.2 layouts,
+which are the same in all three configurations. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Shift both clocks at 200 MHz or
 slower with ``scan_en`` high. ``scan_en`` also opens every clock gate.
 ``scan_mode`` high bypasses both reset synchronizers, so that the tester

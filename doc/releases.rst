@@ -7,6 +7,46 @@ is signed off by the ``signoff`` command from a clean checkout, and each can
 be rebuilt at its own commit. The releases are given newest first, with the
 figures of the sign-off run that judged them.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the APB bridge's core-reset flag, which could leave the APB
+port hung: after a release of ``rst_n`` with ``clk`` stopped, and after a
+core reset that fell just before the ``pclk`` edge that ended a setup phase.
+The flag is now cleared by the core's synchronized reset, so it stays set
+until the core has left reset, and the bridge's transfer logic reads it
+through a two-stage synchronizer (*Interface of the die-shift compensator*,
+section Core reset alone). The RTL change is small, but every configuration
+is a new layout, so a chip that used release 2.1 changes every mask. The
+abstracts do not change: ``views/dsc.lef`` is release 1.1's and
+``views/tall/dsc.lef`` release 2.1's, byte for byte. The timing models and
+integration constraints are new. The changes are:
+
+- The bridge's flag and its synchronizer (RTL), with an assertion that holds
+  the request to the state that waits for the core's answer. Hold ``rst_n``
+  low for at least three ``pclk`` cycles.
+- The ``core_reset`` bench run goes on with the ``bridge_reset`` script, and
+  two own checks (``make bridge-probe``, ``make bridge-probe-bad``) measure
+  the flag inside the bridge.
+- The 1.2 GHz grade keeps 15% of M2 for pin access. The portrait layout keeps
+  10% and takes its pins from release 2.1's abstract.
+- The documents give the cycle figures, the longest APB access phase and the
+  reset rules that a testbench needs.
+
+Sign-off run 12 from a clean clone of 03d4d27 (``runs/signoff-run12.rst``)
+gave SIGNOFF PASS for ``dsc`` (setup +21.0 ps, hold +6.3 ps, 52,492 placed
+cells, cell leakage 0.516 mW) and for ``dsc_tall`` (setup +22.9 ps, hold
++6.2 ps, 51,852 placed cells), with 29 checks each, and SIGNOFF OPEN for
+``dsc_fast`` (setup +18.0 ps, hold +5.6 ps), whose placed cells, 57,540
+against at most 56,000, stay open. Every own check passed at ``dsc_tall`` and
+``dsc_fast``. At ``dsc`` the full-load power is 19.710 mW against the target
+of 19.4 mW, so its power-targets check fails: the 1.0 GHz grade's synthesis
+shifts with any change of the RTL, and the new netlist costs 0.45 mW more
+than release 2.1's. A price on power at synthesis met the target but pushed
+the center column's density over its bound, and no weight of it met both
+(design review, K7). Release 2.2 is therefore not signed off on that target,
+and no release run was made.
+
 Release 2.1
 -----------
 
@@ -510,6 +550,14 @@ sign-off configurations that it was signed off with.
      - 124acd9
      - ``dsc``
      - ``runs/release-1.3.rst``
+   * - 2.0
+     - 791265a
+     - ``dsc``, ``dsc_fast``
+     - ``runs/release-2.0.rst``
+   * - 2.1
+     - 44ea869
+     - ``dsc``, ``dsc_fast``, ``dsc_tall``
+     - ``runs/release-2.1.rst``
 
 The release 1.2 run was made on commit 23dde2f. The commits after it, up to
 03febcc, change documents and the ECO's checks, and a rebuild on them gave the

@@ -287,7 +287,7 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` drives about 6,950 sinks, most of them in the center column and the
-two lane-unit fields, and ``pclk`` 90. Each tree is built from its port after
+two lane-unit fields, and ``pclk`` 92. Each tree is built from its port after
 placement, through the clock gates, with these choices:
 
 .. list-table::

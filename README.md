@@ -14,64 +14,66 @@ keep release 1.1's abstract `views/dsc.lef` byte for byte, so a chip can take
 either grade in any head slot. Release 2.1 adds `dsc_tall`, the 1.0 GHz
 grade's netlist laid out in a portrait outline of 165.864 x 251.64 um for head
 slots 168 um wide and 252 um tall, with its own abstract
-`views/tall/dsc.lef` ([picture](runs/layout-tall.png)).
+`views/tall/dsc.lef` ([picture](runs/layout-tall.png)). Release 2.2 mends the
+APB bridge's core-reset flag, with new layouts of all three configurations and
+the same abstracts.
 
 ![Floorplan of the 1.0 GHz grade](runs/layout.png)
 
 ## Targets and results
 
-Figures come from sign-off run 11 (`runs/signoff-run11.rst`), which judged
-all three configurations of release 2.1 from a clean clone of commit e5b0a23,
-and from the own checks run on the same layouts. The 1.0 and 1.2 GHz grades'
-layouts are those of sign-off run 10, byte for byte. The release run on commit
-44ea869 (`runs/release-2.1.rst`) rebuilt all three layouts byte for byte, so
-its figures are the same.
+Figures come from sign-off run 12 (`runs/signoff-run12.rst`), which judged
+all three configurations of release 2.2 from a clean clone of commit 03d4d27,
+and from the own checks run on the same layouts.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz | `dsc_tall`, 1.0 GHz portrait |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | run 11: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks | run 11: SIGNOFF OPEN, 28 checks; release run: SIGNOFF FAIL on placed cells alone (open) | run 11: SIGNOFF PASS, 29 checks; release run: SIGNOFF PASS, 30 checks |
-| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +22.9 ps | +14.2 ps | +23.0 ps |
-| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +6.0 ps | +6.2 ps |
-| Scan shift | 200 MHz, both clocks | setup +481.6 ps, 16 chains shifted bit-exact | +358.7 ps, 16 chains shifted bit-exact | +486.1 ps, 16 chains shifted bit-exact |
+| Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks, placed cells open | SIGNOFF PASS, 29 checks |
+| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +21.0 ps | +18.0 ps | +22.9 ps |
+| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +5.6 ps | +6.2 ps |
+| Scan shift | 200 MHz, both clocks | setup +460.9 ps, 16 chains shifted bit-exact | +467.4 ps, 16 chains shifted bit-exact | +342.3 ps, 16 chains shifted bit-exact |
 | Throughput | 32 pixels per cycle | 32 | 32 | 32 |
 | Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 | 10, spread 0 |
-| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival; port registers within 30 ps of it | met, 7.8 ps | met, 14.0 ps | met, 19.3 ps |
-| Control paths at SS | release 1.3's bars (120 ps, or release 1.2's figure where lower) at 1.0 GHz | met, command input 125.1 ps against 94.9 ps | reported | met, command input 126.3 ps against 94.9 ps |
-| Placed cells | at most 53,500 at 1.0 GHz, 56,000 at 1.2 GHz, 54,150 portrait | 52,577 | 56,264 (open) | 52,302 |
+| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival; port registers within 30 ps of it | met, 9.5 ps | met, 13.1 ps | met, 16.3 ps |
+| Control paths at SS | release 1.3's bars (120 ps, or release 1.2's figure where lower) at 1.0 GHz | met, command input 120.8 ps against 94.9 ps | reported | met, command input 125.7 ps against 94.9 ps |
+| Placed cells | at most 53,500 at 1.0 GHz, 56,000 at 1.2 GHz, 54,150 portrait | 52,492 | 57,540 (open) | 51,852 |
 | Die | release 1.1's abstract, 41,741 um2; portrait at most 168 x 252 um and 41,750 um2 | `views/dsc.lef`, byte for byte | the same file | `views/tall/dsc.lef`, 165.864 x 251.64 um, 41,738 um2 |
-| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, 24.9 mW at 1.2 GHz, 19.84 mW portrait | 19.261 mW | 24.645 mW | 18.980 mW |
-| Idle power | at most 15% of full load, and 1.99 mW at 1.0 GHz, 2.0 mW portrait | 1.659 mW, 8.6% | 2.528 mW, 10.3% | 1.690 mW, 8.9% |
-| Standard-cell leakage | at most 0.603 mW at 1.0 GHz and portrait, reported at 1.2 GHz | 0.438 mW | 0.658 mW | 0.421 mW |
-| SLVT share | at most 35% of cells | 3.6% | 7.0% | 3.5% |
-| Static IR drop | within 3% on each rail | 1.61% (estimate) | 1.62% (estimate) | 1.44% (estimate) |
+| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, 24.9 mW at 1.2 GHz, 19.84 mW portrait | **19.710 mW, not met** | 24.479 mW | 19.565 mW |
+| Idle power | at most 15% of full load, and 1.99 mW at 1.0 GHz, 2.0 mW portrait | 1.799 mW, 9.1% | 2.204 mW, 9.0% | 1.847 mW, 9.4% |
+| Standard-cell leakage | at most 0.603 mW at 1.0 GHz and portrait, reported at 1.2 GHz | 0.516 mW | 0.612 mW | 0.520 mW |
+| SLVT share | at most 35% of cells | 5.4% | 5.6% | 5.9% |
+| Static IR drop | within 3% on each rail | 1.45% (estimate) | 1.67% (estimate) | 1.45% (estimate) |
 | Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench | the same RTL and bench |
 
 The sign-off command counts the SRAM power twice over, so the IR drop is a
 pessimistic estimate, and it does not measure every target. The project's own
 checks (`make own-checks`) judge the rest, such as the scan shift, the
 four-state reset check, SLVT share, the control paths and the standard-cell
-power targets. An own check that stays open would be listed in `tb/pending`,
-keyed by configuration and check (such as `dsc_tall-power-targets`), with its
-figure and cause; none is open.
+power targets. The 1.0 GHz grade's full-load power misses its target of
+19.4 mW (19.710 mW), so its `power-targets` own check fails and `make signoff`
+fails with it. The locked open-items list `tb/pending` takes no new row, so
+this miss stands here, in the release notes and in the design review (K7),
+with the attempts made.
 
 ## Status
 
-Release 2.1 adds the portrait derivative `dsc_tall`, the 1.0 GHz grade's
-netlist in a 165.864 x 251.64 um outline. Sign-off run 11, from a clean clone
-of commit e5b0a23, gave SIGNOFF PASS for `dsc_tall` with every own check
-passed, and rebuilt both grades of release 2.0 byte for byte with run 10's
-verdicts: SIGNOFF PASS for `dsc`, and SIGNOFF OPEN for `dsc_fast`, whose placed
-cells (56,264 against at most 56,000) stand open in `tb/pending` after the
-attempts listed there. A release run from a clean clone of commit 44ea869
-(`runs/release-2.1.rst`) gave SIGNOFF PASS for `dsc` and `dsc_tall` with 30
-checks each, `record` among them, and SIGNOFF FAIL for `dsc_fast` on that goal
-alone, since the release bars admit nothing open; all three layouts were
-rebuilt byte for byte. Two later commits tidy the flow without changing a
-result: the floorplans and placed layouts of all three configurations were
-rebuilt after them byte for byte. The trial that set the portrait floorplan is
-in `runs/tall-outline-trial.rst`, the floorplans in `runs/layout.png`,
-`runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases
-in `doc/design_review.rst`, and the release history in `doc/releases.rst`.
+Release 2.2 mends the APB bridge's core-reset flag: the core's synchronized
+reset now clears it, so a release of `rst_n` with `clk` stopped no longer
+hangs the APB port, and the bridge reads it through a synchronizer, so a core
+reset at a setup edge cannot split its state. The testbench's `core_reset` run
+goes on with the `bridge_reset` script, and two own checks in CI probe the
+flag inside the bridge. Sign-off run 12, from a clean clone of commit 03d4d27,
+gave SIGNOFF PASS for `dsc` and `dsc_tall` with 29 checks each and SIGNOFF OPEN
+for `dsc_fast`, whose placed cells (57,540 against at most 56,000, where
+release 2.1 had 56,264) stand open in `tb/pending`. Every own check passed at `dsc_tall` and `dsc_fast`. At `dsc` the
+full-load power of the new netlist, 19.710 mW against 19.4 mW, fails its own
+check: the synthesis of the 1.0 GHz grade shifts with any change of the RTL,
+and a price on power at synthesis met the target only by pushing the center
+column's density over its floorplan bound (`doc/design_review.rst`, K7). The
+1.0 GHz grade is therefore not signed off on that target. No release run
+(`--release`) was made of 2.2. The floorplans are in `runs/layout.png`,
+`runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases in
+`doc/design_review.rst`, and the release history in `doc/releases.rst`.
 
 ## How to use it
 
@@ -127,7 +129,8 @@ CI runs the test command through `.ci/run`:
 
 It checks the generated test cases against the model and runs the bench,
 coverage and mutants under the sign-off command
-(`signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants`).
+(`signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants`),
+and the bridge probe's two checks (`make bridge-probe bridge-probe-bad`).
 Then, for each configuration, it synthesizes (the portrait layout takes the
 1.0 GHz grade's netlist) and places the design from an empty build folder, with checks for unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, proves the synthesized and placed
