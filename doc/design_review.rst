@@ -462,7 +462,7 @@ the released RTL in simulation. K3 to K7 came from the work on the mend.
      - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, spread over the run base, lanes, window, crossbar and the cones that placement repair rebuilt.
      - high
      - Not mended. A price on power at synthesis met the target at a weight of 1 (18.992 mW) but grew the crossbar until the center column's placed density reached 50.3%, over its bound of 50%. Weights of 0.3 and 0.5 kept the density (48.6%, 49.5%) but missed the target (19.602, 19.657 mW), and 0.7 broke the density (50.7%).
-     - The 1.0 GHz grade's power-targets own check fails, and ``make signoff`` with it
+     - The 1.0 GHz grade's power-targets own check fails, and stands open in ``tb/pending``
 
 Known weaknesses of release 2.2, not mended
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,6 +45,7 @@ shifts with any change of the RTL, and the new netlist costs 0.45 mW more
 than release 2.1's. A price on power at synthesis met the target but pushed
 the center column's density over its bound, and no weight of it met both
 (design review, K7). Release 2.2 is therefore not signed off on that target,
+which stands open in ``tb/pending``,
 and no release run was made.
 
 Release 2.1

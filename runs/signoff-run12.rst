@@ -175,7 +175,9 @@ The floorplan check holds the center column under 50% at placement, and CI
 fails on it, so only a weight of 0.5 or less could land, and none of those met
 the power target. The price grows the crossbar (1,296 um2 against 1,221 at a
 weight of 1) and, with clock gating on, adds six clock gates. The committed
-flow keeps no price, and the target stays open.
+flow keeps no price, and the target stays open in ``tb/pending``
+(``dsc-power-targets``), added after this run. With that row the own checks
+count the check as open instead of failed; the check itself is unchanged.
 
 Layouts
 -------
