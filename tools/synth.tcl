@@ -60,7 +60,16 @@ if {[llength $core_clock] != 1 || abs([get_property [lindex $core_clock 0] perio
 }
 puts "Core clock: $core_period ps, grade $::env(DSC_GRADE)"
 
-synthesize -stages $build_dir/synth_stages
+# Hold the grade's netlist: build the sums, products and other operators as the held netlist built
+# them. The clock is out of reach at synthesis (FLOW-042), so without the hold an edit of one unit
+# draws every unit's operators and threshold mix anew. The held record is what report_choices wrote for
+# that netlist; make synth-hold refreshes it from the build, and make check-hold tells whether it is
+# current.
+set hold_choices tools/hold/$::env(DSC_GRADE).choices
+if {![file readable $hold_choices]} {
+  error "no held record for the $::env(DSC_GRADE) grade: $hold_choices"
+}
+synthesize -stages $build_dir/synth_stages -like $hold_choices
 report_results
 report_results > $build_dir/synth_results.txt
 report_cell_usage -flat > $build_dir/synth_cells.txt
@@ -68,4 +77,5 @@ report_estimate > $build_dir/synth_estimate.txt
 report_checks -path_count 20 > $build_dir/synth_paths.txt
 write_register_record -flat $build_dir/synth_registers.tsv
 write_netlist -flat -paths $build_dir/synth.v
+report_choices > $build_dir/synth_choices.txt
 write_reference -findings $build_dir/synth_reference.findings $build_dir/synth_reference.v
