@@ -39,7 +39,7 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place_units.txt $(BUILD_DIR)/place.v
 groute: $(BUILD_DIR)/groute_m6.txt
 
 # Each stage reruns when the content of its inputs changes, not their dates
-INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/hold/$(GRADE).choices
 INPUTS_floorplan = $(BUILD_DIR)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$(OUTLINE).tcl \
   $(if $(filter landscape,$(OUTLINE)),flow/pin_places.tcl,flow/pin_places_portrait.tcl) flow/macro_check.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
 INPUTS_place = $(BUILD_DIR)/floorplan.def $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/fences_$(OUTLINE).tcl flow/scan_stitch.tcl

@@ -44,6 +44,10 @@ for config in dsc dsc_fast dsc_tall; do
     *) settings=(GRADE=$config BUILD_DIR="$build_dir") ;;
   esac
   step "$config flow" make "${settings[@]}" synth floorplan place
+  # The held records of the grade's synthesis are those that its netlist was built from
+  if [ "$config" != dsc_tall ]; then
+    step "$config hold" make "${settings[@]}" check-hold check-hold-bad
+  fi
   # The flow's own checks on damaged inputs do not depend on the configuration, so they run once
   if [ "$config" = dsc ]; then
     step "$config flow-bad-inputs" make "${settings[@]}" ci-bad-inputs
