@@ -76,9 +76,21 @@ on the port activity of the bench's ``workload`` run of the RTL in
 placement, the tree and the route stage; it grew the placement by 959 cells,
 over the grade's bound of 53,500.
 
-The LVT tree was kept for every configuration. On trial t5 it left the clock
-buffers 1.769 mW of internal and 0.027 mW of leakage power against 2.393 and
-0.151 mW, and the other own checks passed: port registers within 9.9 ps of
-the mean arrival at SS and 11.9 ps at FF, control paths at SS from 110.0 ps
-(command input) up, SLVT 1.6% of cells, 49.6% utilization. The layouts of
-all three configurations with it are judged in the record of sign-off run 13.
+Release 1.3 tried an LVT tree and kept the SLVT one, because the command input
+and the ready outputs then fell below their control band. On this placement,
+with the flow of release 2.0 on, the command input kept 110.0 ps against its
+bar of 94.9 ps.
+
+The LVT tree was kept for the landscape 1.0 GHz grade alone. A first clean
+build of commit 11ed3ba gave it to all three configurations: ``dsc`` came out
+as trial t5, byte for byte, but the portrait outline kept only 16.3 ps of
+setup after the ECO stage against its +20 ps target (hold +5.9 ps, 53,565
+placed cells), and the 1.2 GHz grade placed 56,678 cells against 56,227 with
+the SLVT tree (setup +11.7 ps, hold +6.5 ps). Both meet their power targets
+with the SLVT tree (``runs/synthesis-hold.rst``), which they keep. On trial
+t5 the LVT tree left the clock buffers 1.769 mW of internal and 0.027 mW of
+leakage power against 2.393 and 0.151 mW, and the other own checks passed:
+port registers within 9.9 ps of the mean arrival at SS and 11.9 ps at FF,
+control paths at SS from 110.0 ps (command input) up, SLVT 1.6% of cells,
+49.6% utilization. The layouts of the release are judged in the record of
+sign-off run 13.
