@@ -712,3 +712,113 @@ dash means that the stage was not reached or the figure not measured.
      - 0
      - 7,628
      - ``signoff-run12.rst``
+   * - trial-hold
+     - eaeb892
+     - release 2.2's RTL with each grade's operators held to release 2.1's, all three configurations to the ECO stage: 1.0 GHz 19.602 mW at full load, 1.2 GHz 56,227 placed cells, portrait 19.394 mW
+     - +23.0 / +13.5 / +22.8
+     - 0
+     - +6.6 / +5.8 / +6.6
+     - 0
+     - -
+     - -
+     - ``synthesis-hold.rst``
+   * - trial-units-apart
+     - uncommitted
+     - 1.0 GHz grade with every unit built apart at synthesis, to the ECO stage: 53,608 placed cells, over the bound
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``synthesis-hold.rst``
+   * - trial-tree-slvt-60
+     - eaeb892
+     - held 1.0 GHz placement, SLVT tree with 60 um clusters, to the ECO stage: 19.519 mW
+     - +23.0
+     - 0
+     - +6.6
+     - 0
+     - -
+     - -
+     - ``clock-power.rst``
+   * - trial-tree-slvt-80
+     - eaeb892
+     - held 1.0 GHz placement, SLVT tree with 80 um clusters, to the ECO stage: 19.475 mW
+     - +22.4
+     - 0
+     - +6.6
+     - 0
+     - -
+     - -
+     - ``clock-power.rst``
+   * - trial-tree-lvt (t5)
+     - eaeb892
+     - held 1.0 GHz placement, LVT tree, to the ECO stage: 18.925 mW, kept
+     - +23.0
+     - 0
+     - +6.5
+     - 0
+     - -
+     - 7,898
+     - ``clock-power.rst``
+   * - trial-tree-lvt-60 (t6)
+     - eaeb892
+     - held 1.0 GHz placement, LVT tree with 60 um clusters, to the ECO stage: 19.168 mW
+     - +23.0
+     - 0
+     - +6.5
+     - 0
+     - -
+     - -
+     - ``clock-power.rst``
+   * - trial-power-test
+     - uncommitted
+     - held 1.0 GHz netlist, placement and repairs priced by the workload's power, to the ECO stage: 19.502 mW, 54,220 placed cells
+     - +22.6
+     - 0
+     - +6.5
+     - 0
+     - -
+     - -
+     - ``clock-power.rst``
+   * - trial-lvt-all
+     - 11ed3ba
+     - clean build with the LVT tree in all three configurations: portrait setup +16.3 ps, 1.2 GHz 56,678 placed cells
+     - +23.0 / +11.7 / +16.3
+     - 0
+     - +6.5 / +6.5 / +5.9
+     - 0
+     - -
+     - -
+     - ``clock-power.rst``
+   * - signoff-run13-dsc
+     - d4d6c15
+     - sign-off of release 2.2 at 1.0 GHz from a clean clone, PASS, record written; every own check passed
+     - +23.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 7,660
+     - ``signoff-run13.rst``
+   * - signoff-run13-dsc_fast
+     - d4d6c15
+     - sign-off of release 2.2 at 1.2 GHz from a clean clone, OPEN (placed cells), record written
+     - +12.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 8,042
+     - ``signoff-run13.rst``
+   * - signoff-run13-dsc_tall
+     - d4d6c15
+     - sign-off of release 2.2 in the portrait outline from a clean clone, PASS, record written
+     - +22.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,695
+     - ``signoff-run13.rst``
