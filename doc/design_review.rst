@@ -459,10 +459,10 @@ the released RTL in simulation. K3 to K7 came from the work on the mend.
      - The portrait floorplan takes every signal pin from the release 2.1 abstract, as the landscape one takes release 1.1's, and its route stage keeps 10% of M2 for pin access.
      - ``rebuilt`` in the portrait sign-off (``views/tall/dsc.lef`` unchanged); the portrait route stage: no overflow, no router markers
    * - K7
-     - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, spread over the run base, lanes, window, crossbar and the cones that placement repair rebuilt.
+     - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, and the 1.2 GHz grade's placed cells from 56,264 to 57,540.
      - high
-     - Not mended. A price on power at synthesis met the target at a weight of 1 (18.992 mW) but grew the crossbar until the center column's placed density reached 50.3%, over its bound of 50%. Weights of 0.3 and 0.5 kept the density (48.6%, 49.5%) but missed the target (19.602, 19.657 mW), and 0.7 broke the density (50.7%).
-     - The 1.0 GHz grade's power-targets own check fails, and stands open in ``tb/pending``
+     - Synthesis builds each grade's operators as a held record says, written for release 2.1's RTL, which brought back release 2.1's threshold mix (``runs/synthesis-hold.rst``). The 1.2 GHz grade then placed 56,227 cells, but the 1.0 GHz grade still drew 19.602 mW, most of the rise in the crossbar's selection logic, which the hold does not reach. Its clock tree takes LVT buffers in place of SLVT, which took it to 18.925 mW (``runs/clock-power.rst``). A price on power at synthesis, wider SLVT leaf clusters and placement priced by the workload's power were tried and missed the target or the cell bound.
+     - ``make check-hold`` in CI: the held records are those that the netlists are built from; the power-targets own check and the placed-cells goal of sign-off run 13
 
 Known weaknesses of release 2.2, not mended
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,9 +480,14 @@ Known weaknesses of release 2.2, not mended
 - The ``core_reset`` run lets a caught transfer end without ``apb_pslverr``
   when it completes in the first four ``pclk`` edges after ``rst_n`` falls,
   a window that rests on the simulated timing of both synchronizers.
-- The 1.0 GHz grade's clock is out of reach at synthesis, so its netlist
-  shifts with any change of the RTL, and with it the full-load power, which
-  now misses its target (K7).
+- Both grades' clocks are out of reach at synthesis. The held record keeps
+  the operators, but the selection logic between them, the crossbar above
+  all, is still drawn anew by any change of the RTL, and the 1.0 GHz grade's
+  full-load power rose by 0.45 and 0.34 mW over release 2.1 in two such
+  draws (K7).
+- The landscape 1.0 GHz grade's LVT clock tree adds about 70 ps of insertion
+  delay, which a chip's tree must balance against, and the configurations
+  now differ in their trees' thresholds.
 - The portrait route stage keeps 10% of M2 for pin access, the least of the
   three configurations, and its tightest gcells stand beside the center
   columns.

@@ -14,7 +14,9 @@ die-shift compensator*), and the budgets behind them in the specification
 
 The figures in the sections after the release notes come from the layout of
 release 1.1 (sign-off run 6, commit 056e26a), where the sections Release 2.2,
-Release 2.1, Release 2.0 and Release 1.3 do not give a later figure. They describe the
+Release 2.1, Release 2.0 and Release 1.3 do not give a later figure, but for
+the clock table and the power table, which give those of release 2.2 (sign-off
+run 13). They describe the
 landscape outline of ``dsc`` and ``dsc_fast``; the section Release 2.1 gives
 what differs in the portrait outline of ``dsc_tall``. The outline, pins, supply straps and
 floorplan are the same in every release since 1.1.
@@ -27,38 +29,42 @@ three configurations are new layouts with the same abstracts, pins and
 supply, so a chip swaps the timing models, the integration constraints and
 the GDS of its configuration and keeps its floorplan. Hold ``rst_n`` low for
 at least three ``pclk`` cycles. The bridge holds two more scan flops on
-``pclk``, so chain 15 has 88 flops and ``pclk`` drives 92 registers.
+``pclk``, so chain 15 has 88 flops and ``pclk`` drives 92 registers. The
+clock tree of ``dsc`` is built of LVT buffers, so its timing models give
+a later mean arrival of ``clk`` after the clock pin, 282.71 ps at SS and
+169.34 ps at FF (section Clocks): balance the chip's tree to these values.
+The portrait and the 1.2 GHz grade keep their SLVT trees.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off run 12)
+   * - Figure (sign-off run 13)
      - ``dsc``
      - ``dsc_fast``
      - ``dsc_tall``
    * - Setup slack, func, SS
-     - +21.0 ps
-     - +18.0 ps
-     - +22.9 ps
+     - +23.0 ps
+     - +12.7 ps
+     - +22.8 ps
    * - Hold slack, func and shift, FF
-     - +6.3 ps
-     - +5.6 ps
-     - +6.2 ps
+     - +6.1 ps
+     - +5.7 ps
+     - +6.4 ps
    * - ``clk`` insertion delay at SS
-     - 237.6 ps
-     - 265.3 ps
-     - 248.3 ps
+     - 307.0 ps
+     - 241.7 ps
+     - 259.6 ps
    * - Port registers within the mean arrival, SS
-     - 9.5 ps
-     - 13.1 ps
-     - 16.3 ps
+     - 10.4 ps
+     - 14.3 ps
+     - 17.3 ps
    * - Placed cells, spares included
-     - 52,492
-     - 57,540
-     - 51,852
+     - 53,148
+     - 56,227
+     - 53,710
    * - Static IR drop
-     - 1.45%
-     - 1.67%
+     - 1.44%
+     - 1.60%
      - 1.45%
 
 Release 2.1
@@ -492,7 +498,7 @@ Each clock has its own tree inside the block. The table below gives each
 tree's insertion delay to the registers, SRAMs aside, and the skew among them.
 The ECO stage report counts from an ideal edge at the input of the
 constraints' port driver (``BUFx4_ASAP7_75t_R``), so its insertion delays
-include that driver's delay, 3 to 19 ps by clock and corner. The timing
+include that driver's delay, 3 to 24 ps by clock and corner. The timing
 models' headers give the mean arrival after the clock pin itself, with the
 driver taken out. The port budgets count from that mean.
 
@@ -507,31 +513,31 @@ driver taken out. The port budgets count from that mean.
      - Mean after the clock pin
    * - ``clk``, SS
      - 7,023
-     - 237.5 ps
-     - 225.2 to 251.2 ps
-     - 26.0 ps
-     - 220.51 ps
+     - 307.0 ps
+     - 296.4 to 326.1 ps
+     - 29.6 ps
+     - 282.71 ps
    * - ``clk``, FF
      - 7,023
-     - 146.8 ps
-     - 134.8 to 160.1 ps
-     - 25.3 ps
-     - 139.78 ps
+     - 179.1 ps
+     - 166.9 to 189.7 ps
+     - 22.9 ps
+     - 169.34 ps
    * - ``pclk``, SS
      - 92
-     - 83.2 ps
-     - 77.8 to 85.5 ps
-     - 7.8 ps
-     - 78.01 ps
+     - 92.7 ps
+     - 90.0 to 93.9 ps
+     - 3.8 ps
+     - 87.58 ps
    * - ``pclk``, FF
      - 92
-     - 50.0 ps
-     - 49.0 to 50.8 ps
-     - 1.8 ps
-     - 47.28 ps
+     - 52.8 ps
+     - 52.0 to 53.7 ps
+     - 1.7 ps
+     - 50.11 ps
 
 The register counts, insertion delays and skews come from the ECO stage report
-of the release 2.2 layout of ``dsc`` (sign-off run 12), and the mean after the
+of the release 2.2 layout of ``dsc`` (sign-off run 13), and the mean after the
 clock pin from the headers of the release timing models, whose log gives the
 driver's delay. Balance your tree to each copy's clock pins as to a sink whose
 own insertion delay is the last column.
@@ -706,33 +712,41 @@ release layout: the ``workload`` run for full load, and the idle part of the
    :header-rows: 1
 
    * - Figure
-     - Release
-     - Source
-   * - Standard-cell power at full load
-     - 20.6 mW
-     - own checks of sign-off run 6
-   * - Standard-cell power at idle
-     - 2.18 mW
-     - own checks of sign-off run 6
+     - ``dsc``
+     - ``dsc_fast``
+     - ``dsc_tall``
+   * - Standard-cell power at full load (own check)
+     - 18.925 mW
+     - 24.009 mW
+     - 19.394 mW
+   * - Standard-cell power at idle (own check)
+     - 1.463 mW
+     - 2.117 mW
+     - 1.691 mW
    * - Idle share of full load (at most 15%)
-     - 10.6%
-     - own checks of sign-off run 6
-   * - Power on the workload, SRAMs included
-     - 73.2 mW
-     - sign-off run 6, commit 056e26a
-   * - Of which SRAMs
-     - 59.8 mW (25.8 mW from the SRAM models, 34 mW added)
-     - sign-off run 6, commit 056e26a
+     - 7.7%
+     - 8.8%
+     - 8.7%
+   * - Power on the sign-off workload, SRAMs included
+     - 72.0 mW
+     - 79.3 mW
+     - 72.4 mW
+   * - Of which SRAMs (the models' power, and 34 mW added)
+     - 59.8 mW
+     - 64.6 mW
+     - 59.6 mW
    * - Of which leakage
-     - 1.96 mW
-     - sign-off run 6, commit 056e26a
+     - 1.45 mW
+     - 1.77 mW
+     - 1.57 mW
 
-The SRAM figures are estimates, because the SRAM models are abstracts with
+The figures are those of sign-off run 13 and of the own checks on its
+layouts. The SRAM figures are estimates, because the SRAM models are abstracts with
 typical timing only. The specification counts the SRAMs apart from the
 standard cells, at 4 mW for each tile SRAM and 2 mW for the table, 34 mW in
 all. Sign-off adds those figures to the power that each SRAM's own Liberty
-model gives, so it counts the SRAM power twice. Sign-off run 6 gave 59.8 mW
-for the SRAMs where the specification counts 34 mW. For the chip's power
+model gives, so it counts the SRAM power twice: 59.8 mW for the SRAMs of
+``dsc`` where the specification counts 34 mW. For the chip's power
 budget, take the SRAMs of each copy at the specification's 34 mW, which is an
 estimate too. The static drop above rests on the doubled figure, which makes
 it pessimistic.

@@ -30,23 +30,28 @@ integration constraints are new. The changes are:
   the flag inside the bridge.
 - The 1.2 GHz grade keeps 15% of M2 for pin access. The portrait layout keeps
   10% and takes its pins from release 2.1's abstract.
+- Synthesis builds each grade's operators as a held record says, which was
+  written for release 2.1's RTL, so that an edit of one unit no longer draws
+  the operators of the others anew. ``make check-hold`` in CI fails when the
+  record is not the one that the netlist was built from, and ``make
+  synth-hold`` writes a new one (``runs/synthesis-hold.rst``).
+- The landscape 1.0 GHz grade's clock tree takes LVT buffers in place of SLVT,
+  which saves about 0.6 mW at full load and adds about 70 ps of insertion
+  delay (``runs/clock-power.rst``). Its timing models give the later arrival,
+  and a chip balances its tree to it (integration notes, section Release
+  2.2). The portrait and the 1.2 GHz grade keep the SLVT tree.
 - The documents give the cycle figures, the longest APB access phase and the
   reset rules that a testbench needs.
 
-Sign-off run 12 from a clean clone of 03d4d27 (``runs/signoff-run12.rst``)
-gave SIGNOFF PASS for ``dsc`` (setup +21.0 ps, hold +6.3 ps, 52,492 placed
-cells, cell leakage 0.516 mW) and for ``dsc_tall`` (setup +22.9 ps, hold
-+6.2 ps, 51,852 placed cells), with 29 checks each, and SIGNOFF OPEN for
-``dsc_fast`` (setup +18.0 ps, hold +5.6 ps), whose placed cells, 57,540
-against at most 56,000, stay open. Every own check passed at ``dsc_tall`` and
-``dsc_fast``. At ``dsc`` the full-load power is 19.710 mW against the target
-of 19.4 mW, so its power-targets check fails: the 1.0 GHz grade's synthesis
-shifts with any change of the RTL, and the new netlist costs 0.45 mW more
-than release 2.1's. A price on power at synthesis met the target but pushed
-the center column's density over its bound, and no weight of it met both
-(design review, K7). Release 2.2 is therefore not signed off on that target,
-which stands open in ``tb/pending``,
-and no release run was made.
+Sign-off run 13 from a clean clone of d4d6c15 (``runs/signoff-run13.rst``)
+gave SIGNOFF PASS for ``dsc`` (setup +23.0 ps, hold +6.1 ps, 53,148 placed
+cells, cell leakage 0.291 mW) and for ``dsc_tall`` (setup +22.8 ps, hold
++6.4 ps, 53,710 placed cells), with 29 checks each, and SIGNOFF OPEN for
+``dsc_fast`` (setup +12.7 ps, hold +5.7 ps), whose placed cells, 56,227
+against at most 56,000, stay open in ``tb/pending``: the 1.2 GHz grade is
+not signed off on that goal. Every own check passed at all three
+configurations; full-load power is 18.925 mW at ``dsc``, 24.009 mW at
+``dsc_fast`` and 19.394 mW at ``dsc_tall``. No release run was made.
 
 Release 2.1
 -----------
@@ -559,6 +564,10 @@ sign-off configurations that it was signed off with.
      - 44ea869
      - ``dsc``, ``dsc_fast``, ``dsc_tall``
      - ``runs/release-2.1.rst``
+   * - 2.2
+     - d4d6c15
+     - ``dsc``, ``dsc_fast``, ``dsc_tall``
+     - ``runs/signoff-run13.rst`` (no release run)
 
 The release 1.2 run was made on commit 23dde2f. The commits after it, up to
 03febcc, change documents and the ECO's checks, and a rebuild on them gave the

@@ -297,11 +297,16 @@ placement, through the clock gates, with these choices:
      - Setting
      - Reason
    * - Buffers
-     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` in SLVT, ``BUFx24`` at the root
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` in SLVT, ``BUFx24`` at the root;
+       in LVT for the landscape 1.0 GHz grade
      - One family keeps the paths to all registers alike. SLVT takes about
        55 ps off the insertion delay against the kit's RVT ``BUFx10``
        family, and with it the part of every path that the 5% OCV does not
-       share. About 700 buffers add little to the SLVT share.
+       share. The tree is about a quarter of the full-load power, and an
+       SLVT buffer takes about 35% more internal energy a transition than an
+       LVT one, so the landscape 1.0 GHz grade, whose power target is the
+       tightest, takes the LVT tree for about 70 ps more insertion delay,
+       which the port budgets follow (``runs/clock-power.rst``).
    * - Leaf clusters
      - at most 32 sinks within 40 um
      - The dense registers of the center column and the lane units fill a
@@ -319,7 +324,8 @@ placement, through the clock gates, with these choices:
        default rule.
 
 The choices were tried at the clock-tree stage against the kit's default
-tree (``runs/clock-tree.rst``). Insertion delay and skew of the routed
+tree (``runs/clock-tree.rst``), and the buffers' threshold again for power in
+release 2.2 (``runs/clock-power.rst``). Insertion delay and skew of the routed
 layout at SS and FF are in the run records.
 
 Scan

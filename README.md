@@ -22,27 +22,27 @@ the same abstracts.
 
 ## Targets and results
 
-Figures come from sign-off run 12 (`runs/signoff-run12.rst`), which judged
-all three configurations of release 2.2 from a clean clone of commit 03d4d27,
+Figures come from sign-off run 13 (`runs/signoff-run13.rst`), which judged
+all three configurations of release 2.2 from a clean clone of commit d4d6c15,
 and from the own checks run on the same layouts.
 
 | Target | Specification | `dsc`, 1.0 GHz | `dsc_fast`, 1.2 GHz | `dsc_tall`, 1.0 GHz portrait |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at SS and FF, `func` and `shift` | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 28 checks, placed cells open | SIGNOFF PASS, 29 checks |
-| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +21.0 ps | +18.0 ps | +22.9 ps |
-| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.3 ps | +5.6 ps | +6.2 ps |
-| Scan shift | 200 MHz, both clocks | setup +460.9 ps, 16 chains shifted bit-exact | +467.4 ps, 16 chains shifted bit-exact | +342.3 ps, 16 chains shifted bit-exact |
+| Core clock | 1.0 or 1.2 GHz at SS, 5% OCV, 30 ps setup uncertainty, datapath setup slack at least +20 ps (1.0 GHz) or +10 ps (1.2 GHz) | +23.0 ps | +12.7 ps | +22.8 ps |
+| Hold | at least +5 ps at FF in `func` and `shift`, 8 ps uncertainty, 5% OCV | +6.1 ps | +5.7 ps | +6.4 ps |
+| Scan shift | 200 MHz, both clocks | setup +463.1 ps, 16 chains shifted bit-exact | +463.9 ps, 16 chains shifted bit-exact | +459.0 ps, 16 chains shifted bit-exact |
 | Throughput | 32 pixels per cycle | 32 | 32 | 32 |
 | Latency | 10 cycles, fixed | 10, spread 0 | 10, spread 0 | 10, spread 0 |
-| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival; port registers within 30 ps of it | met, 9.5 ps | met, 13.1 ps | met, 16.3 ps |
-| Control paths at SS | release 1.3's bars (120 ps, or release 1.2's figure where lower) at 1.0 GHz | met, command input 120.8 ps against 94.9 ps | reported | met, command input 125.7 ps against 94.9 ps |
-| Placed cells | at most 53,500 at 1.0 GHz, 56,000 at 1.2 GHz, 54,150 portrait | 52,492 | 57,540 (open) | 51,852 |
+| Port budgets | 400 ps on `src_`, 500 ps on `cmd_`, 450 ps on `pix_`, 5 ns on `apb_` and `sts_`, counted from the mean clock arrival; port registers within 30 ps of it | met, 10.4 ps | met, 14.3 ps | met, 17.3 ps |
+| Control paths at SS | release 1.3's bars (120 ps, or release 1.2's figure where lower) at 1.0 GHz | met, command input 110.0 ps against 94.9 ps | reported | met, command input 128.4 ps against 94.9 ps |
+| Placed cells | at most 53,500 at 1.0 GHz, 56,000 at 1.2 GHz, 54,150 portrait | 53,148 | 56,227 (open) | 53,710 |
 | Die | release 1.1's abstract, 41,741 um2; portrait at most 168 x 252 um and 41,750 um2 | `views/dsc.lef`, byte for byte | the same file | `views/tall/dsc.lef`, 165.864 x 251.64 um, 41,738 um2 |
-| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, 24.9 mW at 1.2 GHz, 19.84 mW portrait | **19.710 mW, not met** | 24.479 mW | 19.565 mW |
-| Idle power | at most 15% of full load, and 1.99 mW at 1.0 GHz, 2.0 mW portrait | 1.799 mW, 9.1% | 2.204 mW, 9.0% | 1.847 mW, 9.4% |
-| Standard-cell leakage | at most 0.603 mW at 1.0 GHz and portrait, reported at 1.2 GHz | 0.516 mW | 0.612 mW | 0.520 mW |
-| SLVT share | at most 35% of cells | 5.4% | 5.6% | 5.9% |
-| Static IR drop | within 3% on each rail | 1.45% (estimate) | 1.67% (estimate) | 1.45% (estimate) |
+| Standard-cell power at full load, SS | at most 19.4 mW at 1.0 GHz, 24.9 mW at 1.2 GHz, 19.84 mW portrait | 18.925 mW | 24.009 mW | 19.394 mW |
+| Idle power | at most 15% of full load, and 1.99 mW at 1.0 GHz, 2.0 mW portrait | 1.463 mW, 7.7% | 2.117 mW, 8.8% | 1.691 mW, 8.7% |
+| Standard-cell leakage | at most 0.603 mW at 1.0 GHz and portrait, reported at 1.2 GHz | 0.291 mW | 0.605 mW | 0.405 mW |
+| SLVT share | at most 35% of cells | 1.6% | 5.7% | 2.6% |
+| Static IR drop | within 3% on each rail | 1.44% (estimate) | 1.60% (estimate) | 1.45% (estimate) |
 | Coverage and mutants | 90% of lines and branches, 85% of 30 and 70% of 20 mutants | 99.6%, 99.4%; 96.7%, 100% | the same RTL and bench | the same RTL and bench |
 
 The sign-off command counts the SRAM power twice over, so the IR drop is a
@@ -50,8 +50,8 @@ pessimistic estimate, and it does not measure every target. The project's own
 checks (`make own-checks`) judge the rest, such as the scan shift, the
 four-state reset check, SLVT share, the control paths and the standard-cell
 power targets. An own check that stays open is listed in `tb/pending`, keyed
-by configuration and check, with its figure and cause. One is open: the 1.0 GHz
-grade's full-load power, 19.710 mW against 19.4 mW (`dsc-power-targets`).
+by configuration and check, with its figure and cause. None is open: every
+own check passed at all three configurations in run 13.
 
 ## Status
 
@@ -60,18 +60,18 @@ reset now clears it, so a release of `rst_n` with `clk` stopped no longer
 hangs the APB port, and the bridge reads it through a synchronizer, so a core
 reset at a setup edge cannot split its state. The testbench's `core_reset` run
 goes on with the `bridge_reset` script, and two own checks in CI probe the
-flag inside the bridge. Sign-off run 12, from a clean clone of commit 03d4d27,
-gave SIGNOFF PASS for `dsc` and `dsc_tall` with 29 checks each and SIGNOFF OPEN
-for `dsc_fast`, whose placed cells (57,540 against at most 56,000, where
-release 2.1 had 56,264) stand open in `tb/pending`. Every own check passed at `dsc_tall` and `dsc_fast`. At `dsc` the
-full-load power of the new netlist, 19.710 mW against 19.4 mW, fails its own
-check: the synthesis of the 1.0 GHz grade shifts with any change of the RTL,
-and a price on power at synthesis met the target only by pushing the center
-column's density over its floorplan bound (`doc/design_review.rst`, K7). The
-1.0 GHz grade is therefore not signed off on that target, which stands open
-in `tb/pending` (`dsc-power-targets`). No release run
-(`--release`) was made of 2.2. The floorplans are in `runs/layout.png`,
-`runs/layout-fast.png` and `runs/layout-tall.png`, the design review's cases in
+flag inside the bridge. Both grades' synthesis holds its operators to a
+recorded build (`tools/hold`), so that an edit of one unit leaves the
+operators of the others as they were, and the landscape 1.0 GHz grade's clock
+tree is built of LVT buffers, which lowers its full-load power and moves its
+clock arrival about 70 ps later (`doc/design_review.rst`, K7). Sign-off run
+13, from a clean clone of commit d4d6c15, gave SIGNOFF PASS for `dsc` and
+`dsc_tall` with 29 checks each and SIGNOFF OPEN for `dsc_fast`, whose placed
+cells, 56,227 against at most 56,000 (release 2.1 had 56,264), stand open in
+`tb/pending`; the 1.2 GHz grade is not signed off on that goal. Every own
+check passed at all three configurations. No release run (`--release`) was
+made of 2.2. The floorplans are in `runs/layout.png`, `runs/layout-fast.png`
+and `runs/layout-tall.png`, the design review's cases in
 `doc/design_review.rst`, and the release history in `doc/releases.rst`.
 
 ## How to use it
@@ -104,7 +104,8 @@ and the portrait layout placed with
 
 | Target | What it does |
 |---|---|
-| `make synth` | synthesis at SS, `synth.v` and cells by unit |
+| `make synth` | synthesis at SS, `synth.v` and cells by unit, with the grade's operators held to `tools/hold/GRADE.choices` |
+| `make synth-hold`, `make check-hold`, `make check-hold-bad` | copy the last synthesis's record of its operators over the held one; check that the two are equal; the same check on a changed record |
 | `make floorplan place` | floorplan, power grid, scan flop swap, global placement, chain stitching and repair |
 | `make cts route finish eco gds` | clock tree with the scan chains stitched again and power recovery, routing, fill, extraction, the ECO stage and its timing report, and the GDS |
 | `make views`, `make views-bad` | the views for chip integration, each read back by its check, and the orientation check of the abstract, then the same checks on damaged views |
@@ -131,7 +132,8 @@ coverage and mutants under the sign-off command
 (`signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants`),
 and the bridge probe's two checks (`make bridge-probe bridge-probe-bad`).
 Then, for each configuration, it synthesizes (the portrait layout takes the
-1.0 GHz grade's netlist) and places the design from an empty build folder, with checks for unconstrained endpoints, unmatched constraints,
+1.0 GHz grade's netlist), checks that each grade's held operator record is the
+one that its netlist was built from, and places the design from an empty build folder, with checks for unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, proves the synthesized and placed
 netlists equal to the RTL, runs `signoff run --early` on the placed DEF and
 holds the placed design to the floorplan, scan and spare cell targets. The
