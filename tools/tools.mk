@@ -64,10 +64,11 @@ synth-hold:
 check-hold: $(BUILD_DIR)/synth.v
 	@test -s $(HOLD_RECORD) || { echo "check-hold: FAIL, no record $(HOLD_RECORD)"; exit 1; }
 	@if grep -v '^#' $(HOLD_FILE) | cmp -s - $(HOLD_RECORD); then \
-	  echo "check-hold: PASS, $(HOLD_FILE) equals the record of $(BUILD_DIR)/synth.v ($$(grep -vc '^#' $(HOLD_FILE)) operators)"; \
+	  echo "check-hold: PASS, $(HOLD_FILE) equals the record of $(BUILD_DIR)/synth.v ($$(grep -vc '^#' $(HOLD_FILE)) lines)"; \
 	else echo "check-hold: FAIL, $(HOLD_FILE) differs from $(HOLD_RECORD): run make GRADE=$(GRADE) synth-hold"; exit 1; fi
 
 check-hold-bad: $(BUILD_DIR)/synth.v
+	@test -s $(HOLD_RECORD) || { echo "check-hold-bad: FAIL, cannot run: no record $(HOLD_RECORD)"; exit 1; }
 	@awk 'done || /^#/ {print; next} {print "0" $$0; done = 1}' $(HOLD_FILE) > $(BUILD_DIR)/hold-bad.choices
 	@if grep -v '^#' $(BUILD_DIR)/hold-bad.choices | cmp -s - $(HOLD_RECORD); then \
 	  echo "check-hold-bad: FAIL, a changed held record passed"; exit 1; \
