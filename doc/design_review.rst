@@ -461,7 +461,7 @@ the released RTL in simulation. K3 to K7 came from the work on the mend.
    * - K7
      - The mended bridge's netlist moved the 1.0 GHz grade's synthesis to another threshold mix, since its clock is out of reach there and the netlist shifts with any change of the text. Full-load power rose from 19.261 to 19.710 mW against the 19.4 mW target, and the 1.2 GHz grade's placed cells from 56,264 to 57,540.
      - high
-     - Synthesis builds each grade's operators as a held record says, written for release 2.1's RTL, which brought back release 2.1's threshold mix (``runs/synthesis-hold.rst``). The 1.2 GHz grade then placed 56,227 cells, but the 1.0 GHz grade still drew 19.602 mW, most of the rise in the crossbar's selection logic, which the hold does not reach. Its clock tree takes LVT buffers in place of SLVT, which took it to 18.925 mW (``runs/clock-power.rst``). A price on power at synthesis, wider SLVT leaf clusters and placement priced by the workload's power were tried and missed the target or the cell bound.
+     - Synthesis builds each grade's operators as a held record says, written for release 2.1's RTL, which brought the 1.0 GHz grade's threshold mix back to release 2.1's (``runs/synthesis-hold.rst``). The 1.2 GHz grade then placed 56,227 cells, but the 1.0 GHz grade still drew 19.602 mW, most of the rise in the crossbar's selection logic, which the hold does not reach. The landscape 1.0 GHz grade's clock tree takes LVT buffers in place of SLVT, which took it to 18.925 mW (``runs/clock-power.rst``). A price on power at synthesis, wider SLVT leaf clusters and placement priced by the workload's power were tried and missed the target or the cell bound.
      - ``make check-hold`` in CI: the held records are those that the netlists are built from; the power-targets own check and the placed-cells goal of sign-off run 13
 
 Known weaknesses of release 2.2, not mended
