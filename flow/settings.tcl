@@ -154,12 +154,10 @@ if {$grade eq "dsc_fast"} {
 set rvt_flops {SDF*_ASAP7_75t_R}
 
 # Clock tree: SLVT buffers for a short insertion delay, clusters sized for the dense center column.
-# The landscape 1.0 GHz grade takes LVT buffers: its tree is about a quarter of its full-load power,
-# and at SS an SLVT BUFx8 takes about 35% more internal energy a transition than an LVT one. On its
-# release 2.2 placement the LVT tree lowered full-load power from 19.60 to 18.93 mW, against the
-# 19.4 mW target, with 70 ps more insertion delay, which the port budgets follow, and fewer hold cells.
-# With the LVT tree the portrait outline kept 16.3 ps of setup against its +20 ps target, and the
-# 1.2 GHz grade placed 451 more cells; both meet their power targets with SLVT (runs/clock-power.rst).
+# The landscape 1.0 GHz grade, whose power target is the tightest, takes LVT buffers at the cost of
+# about 70 ps more insertion delay, since an SLVT buffer takes about 35% more internal energy a
+# transition at SS. With them the portrait outline missed its setup target and the 1.2 GHz grade
+# placed more cells, so both keep SLVT (runs/clock-power.rst).
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set tree_root_buffer BUFx24_ASAP7_75t_SL
 if {$grade eq "dsc" && $outline eq "landscape"} {
